@@ -177,6 +177,7 @@ $(SLICE_BUILD)/$(SLICE).png: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/hash/pictur
 
 # Revision 2, the timing ECO at 1.15 GHz
 -include flow/revision2.mk
+-include flow/handoff.mk
 
 # Tests and sign-off
 

@@ -17,6 +17,17 @@ set top_reports [setting FLAT_TOP_REPORTS build/lmu_top/reports]
 set slice_reports [setting FLAT_SLICE_REPORTS build/lmu_slice/reports]
 set threads [setting FLAT_THREADS 4]
 
+# Functional constraints: the committed ones, or revision 2's generated copies
+set func_sdc [dict create \
+  lmu_top [setting FLAT_TOP_FUNC_SDC constraints/lmu_top.func.sdc] \
+  lmu_slice [setting FLAT_SLICE_FUNC_SDC constraints/lmu_slice.func.sdc]]
+proc sdc_file {design mode} {
+  if {$mode eq "func"} {
+    return [dict get $::func_sdc $design]
+  }
+  return constraints/$design.$mode.sdc
+}
+
 # Limits in ps: the specification's, or impossible ones for the self-test
 set self_test [setting FLAT_SELF_TEST 0]
 if {$self_test} {
@@ -214,7 +225,7 @@ file mkdir [file dirname [report_file $design $mode $corner]]
 set output [open [report_file $design $mode $corner] w]
 line "flat_sta: $design, mode $mode, corner $corner[expr {$self_test ? ", self-test with impossible limits" : ""}]"
 
-set inputs [list $slice_netlist $slice_spef constraints/$design.$mode.sdc]
+set inputs [list $slice_netlist $slice_spef [sdc_file $design $mode]]
 if {$design eq "lmu_top"} {
   lappend inputs $top_netlist $top_spef
 }
@@ -294,7 +305,7 @@ step parasitics {
 set ::clock_tree_built 1
 step constraints {
   set text [capture {
-    read_sdc constraints/$design.$mode.sdc
+    read_sdc [sdc_file $design $mode]
   }]
   if {[regexp -line {^Warning.*$} $text warning]} {
     error $warning

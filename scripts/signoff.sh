@@ -25,14 +25,22 @@ step() {
   fi
 }
 
-# Slice, then the top on the slice's views. The slice's sign-off runs
-# beside the top's flow, and the top's beside the own scripts; each pair
-# keeps to the 15 cores.
+# Slice, then the top on the slice's views. The slice's sign-off and its
+# revision 2 run beside the top's flow; the top's sign-off, its revision 2
+# and the own scripts run after. Each group keeps to the 15 cores.
 step slice_flow make slice
-step slice_signoff signoff run signoff/lmu_slice.toml -j 6 &
+(
+  step slice_signoff signoff run signoff/lmu_slice.toml -j 6
+  step slice_r2_flow make slice-r2
+  step slice_r2_signoff signoff run signoff/lmu_slice_r2.toml -j 6
+) &
 step top_flow make top
 wait
-step top_signoff signoff run signoff/lmu_top.toml -j 8 &
+step top_signoff signoff run signoff/lmu_top.toml -j 6 &
+(
+  step top_r2_flow make top-r2
+  step top_r2_signoff signoff run signoff/lmu_top_r2.toml -j 6
+) &
 
 # Own scripts, each with its bad-input run, which passes when the script
 # rejects the bad input
@@ -47,9 +55,12 @@ step measure_bad make measure-bad
 step flat_timing make flat-sta
 step flat_timing_bad make flat-sta-self-test
 wait
+step flat_timing_r2 make flat-sta-r2
+step handoff make handoff
 
-for name in slice_flow slice_signoff top_flow top_signoff xcheck xcheck_bad scan_shift scan_shift_bad \
-  floorplan floorplan_bad measure measure_bad flat_timing flat_timing_bad; do
+for name in slice_flow slice_signoff slice_r2_flow slice_r2_signoff top_flow top_signoff top_r2_flow top_r2_signoff \
+  xcheck xcheck_bad scan_shift scan_shift_bad floorplan floorplan_bad measure measure_bad flat_timing flat_timing_bad \
+  flat_timing_r2 handoff; do
   cat "$log_dir/$name.result" 2>/dev/null || echo "FAIL $name (no verdict)"
 done | tee "$log_dir/summary.txt"
 ! grep -q '^FAIL' "$log_dir/summary.txt"
