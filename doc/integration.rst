@@ -93,6 +93,33 @@ timing view only and its power is the specification's 3.5 mW a macro. The
 top's figures come from top-3, a build before the present scan order,
 clock trees and sequencer placement.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions into
+``build/handoff/revision1`` and ``build/handoff/revision2``; they are built, not
+committed. Each folder holds:
+
+=====================  ======================================================
+view                   content
+=====================  ======================================================
+``gds/``               GDS of the slice and of the top, the top with each
+                       slice's own layout in place of its abstract
+``netlist/``           final netlists of both levels, fill included
+``abstract/``          the slice's LEF and its SS, TT and FF Liberty, each
+                       corner written from the routed slice in a session of
+                       its own, without drivers on the inputs
+``spef/``              parasitics of both levels for SS, TT and FF; the kit
+                       has one set of extraction rules, so the three files of
+                       a level are the same extraction
+``sdc/``               the ``func`` and ``shift`` constraints of both levels;
+                       revision 2's ``func`` files are generated from
+                       revision 1's with ``clk`` at 869.5 ps
+``MANIFEST``           source, SHA-256 and commit of every view
+=====================  ======================================================
+
+A missing view stops ``make handoff``, so no folder is written with a gap.
+
 Test
 ----
 

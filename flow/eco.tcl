@@ -211,33 +211,54 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Detailed routing with the route stage's arguments
 # On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on nets that the edits did not touch. Their wires are then
-# removed too, and the router runs again.
+# access point) on nets that the edits did not touch. The error's text names
+# only the code, so the router's log is captured as it runs and the pins
+# named there are found in it. Their nets' wires are then removed too, and
+# the router runs again. If it still stops, every signal wire is removed
+# and the router takes the whole design anew from the global routes.
 set route_arguments [list -output_drc $report_dir/${output_stage}_drc.rpt -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 8]
+
+# Nets of the pins that the router's text names as without access
+proc nets_without_access {text} {
+  set nets {}
+  foreach {match name} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {
+    # The database keeps the escapes of the netlist's names, as the router
+    # prints them
+    set iterm [[block] findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [[block] findITerm [string map {\\ ""} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      puts "eco: no pin $name in the database"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc route_in_detail {} {
   global route_arguments
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    if {![catch {detailed_route {*}$route_arguments} message]} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+    if {![string match *DRT-1231* "$message $text"]} {
       error $message
     }
-    set nets {}
-    foreach word [regexp -all -inline {[^\s(),:;'"]+} $message] {
-      set word [string trimright $word .]
-      set net [[block] findNet $word]
-      if {$net eq "NULL" && [string first / $word] > 0} {
-        set iterm [[block] findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && $net ne "" && $net ni $nets} {
-        lappend nets $net
-      }
+    if {$attempt == 2} {
+      puts "eco: detailed route stopped again; every signal wire is removed and the design routed anew"
+      puts "eco: [destroy_wires [signal_nets]] wires removed"
+      continue
     }
+    set nets [nets_without_access "$message\n$text"]
     if {![llength $nets]} {
       error "eco: detailed route stopped without a net to free: $message"
     }
