@@ -157,3 +157,42 @@ overflow                           0            0
 
 The worst setup path is now ``act_valid`` into the sequencer's direction
 register, +6.9 ps through 12 cells. Detailed routing of top-4c has not run.
+
+top-4c: detailed routing and the routed ECO stage
+--------------------------------------------------
+
+top-4c's global routes were then routed in detail in the same folder, at 6
+threads beside the slice's build, with the spacing-only spine rule. The
+router converged in its fifth round, in 1 hour 20 minutes:
+
+=========  ===========
+round      violations
+=========  ===========
+0          9,038
+1          970
+2          529
+3          7
+4          0
+=========  ===========
+
+No antenna violation was left (``check_antennas``, 0 nets). Extracted, the
+routed top read +2.9 ps setup at SS, +9.0 ps hold at FF and 170 pins over
+the slew limit. The routed ECO stage inserted 92 slew buffers, resized 10
+cells and added 72 hold buffers; its incremental detailed route then
+stopped in its third round:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin column_write_addr\[42\]_reg/D does not have access point
+   Error: eco.tcl, 248 eco: detailed route stopped without a net to free: DRT-1231
+
+The stage already freed the nets that a DRT-1231 names, but it read them
+from the error's text, which holds only the message code; the pin is named
+in the router's log alone. The stage now captures the router's log while it
+runs, finds the pins named there (with the netlist's escapes, as the
+database keeps them), removes their nets' wires and routes again. A third
+stop removes every signal wire and routes the design anew from the global
+routes. The second attempt of top-4c was stopped in its second round, to
+free the cores for the full build (run top-5), whose ECO stage runs with
+this change; whether the capture frees the pin is seen there.
