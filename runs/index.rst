@@ -245,3 +245,43 @@ specification's) and, after the slash, the placed or routed one.
      - not kept
      - ,
      - top-route.rst
+   * - slice-9
+     - lmu_slice, slice-8's flow with the ECO stage reading the parasitics
+       before the SDC and a larger hold margin; built by ``make signoff``
+       on 35604be; SIGNOFF PASS
+     - GDS
+     - +16.1
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - not kept
+     - 30,734
+     - 51.8 / 54.4
+     - slice-signoff.rst
+   * - slice-9-r2
+     - lmu_slice revision 2 at 869.5 ps, round 1: 158 SLVT swaps on
+       slice-9; SIGNOFF PASS
+     - GDS
+     - +20.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - not kept
+     - 30,734
+     - 51.8 / 54.4
+     - revision2-slice.rst
+   * - top-5
+     - lmu_top on slice-9, top-4c's flow, built by ``make signoff`` on
+       35604be; lost with its machine in the routed ECO stage
+     - routed ECO
+     - -8.4 (routed, extracted)
+     - -8.4
+     - +6.3 (FF, routed)
+     - 0
+     - 0 (route), ECO not finished
+     - not kept
+     - not kept
+     - ,
+     - top-route.rst

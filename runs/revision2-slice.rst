@@ -288,3 +288,16 @@ Power rises from 28.1 mW to 28.9 mW with the faster clock and the SLVT
 leakage. The slice's revision 2 views in ``build/lmu_slice_r2/abstract``
 are what the top's revision 2 will be placed on. Flat timing of revision 2
 under a top has not run.
+
+slice-9-r2: revision 2 on slice-9
+---------------------------------
+
+The same round (``make slice-r2``, threads pinned at 5) ran on slice-9's
+routed database. At 869.5 ps, revision 1 read -23.4 ps setup at SS over 24
+endpoints. Round 1 swapped 158 cells to SLVT (0.51% of the slice), which
+gave +20.8 ps setup at SS and +10.1 ps hold at FF.
+``signoff run signoff/lmu_slice_r2.toml -j4`` gave **SIGNOFF PASS
+lmu_slice_r2** (30 checks): setup +20.8 ps, hold +10.1 ps, power 28.87 mW,
+static IR drop 0.51%, changed cells 0.514%; frozen, equiv, goals and record
+passed. The databases were lost with the machine that built them; ``make
+signoff`` rebuilds them.

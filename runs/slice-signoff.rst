@@ -125,3 +125,32 @@ ECO stage read +12.4 ps on its own extraction of the same paths, 3.5 ps
 more than sign-off, and its margin of 13 ps left the input paths into the
 SRAM write-data registers just above it. The next build raises the stage's
 hold margin; slice-8 stays the signed-off slice until then.
+
+slice-9: signed off with the raised hold margin
+-----------------------------------------------
+
+slice-9 is the slice of ``make signoff`` on commit 35604be, from an empty
+build folder: the flow of slice-8 with the routed ECO stage reading the
+parasitics before the SDC and a hold margin that keeps 10 ps at FF inside
+the slice. The flow took 4,972 s (detailed route 2,559 s, ECO 1,551 s).
+The ECO stage added 56 cells and took hold at FF from +7.9 to +12.4 ps.
+
+``signoff run signoff/lmu_slice.toml`` gave **SIGNOFF PASS lmu_slice** (29
+checks, record 17 of 17):
+
+=====================================  ==============  ==============
+figure                                 slice-8         slice-9
+=====================================  ==============  ==============
+setup slack, func SS                   +16.1 ps        +16.1 ps
+hold slack, func FF                    +8.9 ps         +12.4 ps
+placed cells                           30,723          30,734
+utilization, routed                    54.4%           54.4%
+power, workload                        28.1 mW         28.1 mW
+static IR drop                         0.49%           0.49%
+clock skew / insertion at SS           ,               48 ps / 226 ps
+=====================================  ==============  ==============
+
+The 10 ps hold margin wanted inside the slice is met. The databases and
+reports of slice-9 were lost with the machine that built them, so its
+worst-path excerpts are not given here; ``scripts/worst_paths.py`` writes
+them from the next run's sign-off reports.

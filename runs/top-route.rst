@@ -196,3 +196,35 @@ stop removes every signal wire and routes the design anew from the global
 routes. The second attempt of top-4c was stopped in its second round, to
 free the cores for the full build (run top-5), whose ECO stage runs with
 this change; whether the capture frees the pin is seen there.
+
+top-5: the whole top in ``make signoff``
+----------------------------------------
+
+``make signoff`` ran from an empty build folder on commit 35604be, with
+one change taken in before the top reached its ECO stage: the router-log
+capture of flow/eco.tcl described above (commit 22059b2). The slice of
+that run is slice-9. The top's stages read:
+
+=======================  ==================  ==================
+stage                    setup, SS           hold
+=======================  ==================  ==================
+clock tree               +6.1 ps             +10.0 ps
+global route             -12.6 ps            +14.3 ps
+detailed route           0 violations, 3,542 s
+routed, extracted        -8.4 ps (1 path)    +6.3 ps (FF)
+=======================  ==================  ==================
+
+Global routing had no overflow. The worst setup path at global routing ran
+from ``scan_in[9]`` to ``u_slice_4/scan_in[1]`` (-12.6 ps), the next from
+``scan_in[0]`` into ``u_slice_0`` (-2.8 ps): the scan input ports'
+budget with the long wire to the far slices. On the extracted routed
+database, 188 pins were over the slew limit. The routed ECO stage inserted
+94 slew buffers and resized 11 cells, found no setup violation after them
+("No setup violations found") and added 47 hold buffers (worst hold in the
+stage 13.1 ps). Its incremental detailed route stopped once with DRT-1231
+on ``u_north_finalizer.drain\[9\]_reg/SE``; the stage found the pin in
+the router's log, removed the wires of its net (net10609) and routed
+again, which had 3,249 violations after its first round and was
+converging when the machine that ran it was shut down. Nothing of the run
+was kept: its figures above are from its logs as read while it ran, and
+the top has not yet had a sign-off run on a finished routed ECO.
