@@ -20,47 +20,47 @@ the plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 ## Status
 
 The slice is signed off for revision 1: `signoff run signoff/lmu_slice.toml`
-gave **SIGNOFF PASS lmu_slice** (28 checks) on run slice-8, built by the
-flow at commit dc646a5 (runs/slice-signoff.rst). Commit 97df8b6 then made
-the slice's ECO stage read the parasitics before the SDC, so the next build
-of the slice will differ from slice-8 from that stage on. The top is not
-signed off.
-Its run top-4, on slice-8 with the new scan order, clock trees and
-sequencer placement, met setup and hold after the clock tree (+11.6 ps and
-+9.9 ps at SS) and reached detailed routing, which stopped at 17 faults on
-the clock spine's double-width rule (runs/top-route.rst). The rule now
-doubles spacing only, and the scan_in wires have repeaters every 80 um: the
-top then reads +6.9 ps setup and +15.0 ps hold at global routing (run
-top-4c), but has not been routed in detail. The last top through sign-off
-is still top-3 (runs/top-signoff.rst), and its misses stand in
-signoff/pending with the fix for each.
+gave **SIGNOFF PASS lmu_slice** (29 checks) on run slice-9, built by
+`make signoff` from an empty build folder on commit 35604be: setup +16.1 ps
+at SS, hold +12.4 ps at FF (runs/slice-signoff.rst). Revision 2 (SDC
+869.5 ps) is signed off at the slice: **SIGNOFF PASS lmu_slice_r2** (30
+checks) on run slice-9-r2, one round of 158 threshold swaps (0.51% of the
+slice's cells) on slice-9's routed database, setup +20.8 ps at SS and hold
++10.1 ps at FF (runs/revision2-slice.rst). The databases of both runs were
+lost with the machine that built them; `make signoff` rebuilds them.
 
-Revision 2 (1.15 GHz, SDC 869.5 ps) is signed off at the slice:
-`signoff run signoff/lmu_slice_r2.toml` gave **SIGNOFF PASS lmu_slice_r2**
-(29 checks) on run slice-8-r2, one round of 158 threshold swaps (0.51% of
-the slice's cells, SLVT 0.51%) on slice-8's routed database, which took
-setup from -23.4 ps to +20.8 ps at SS (runs/revision2-slice.rst, flow at
-commit 7b9aead with the workload's period as in 19d0f20). The top's rounds
-have not started.
+The top is not signed off at either revision. In the same `make signoff`,
+its run top-5 (on slice-9) routed in detail with no violation and no
+antenna, read -8.4 ps setup (1 endpoint) and +6.3 ps hold at FF once
+extracted, and its routed ECO stage repaired slew, setup and hold on the
+extracted wires; the stage's incremental route was converging after one
+DRT-1231 stop, which the stage handled, when the machine was shut down
+(runs/top-route.rst). The last top through sign-off is still top-3
+(runs/top-signoff.rst); the misses stand in signoff/pending with top-5's
+figures where it had them. The RTL is frozen at commit eef8f96 (see
+doc/spec.rst, "RTL freeze").
 
-`make signoff` has not yet run from a clean checkout. The RTL is frozen at
-commit eef8f96 (see doc/spec.rst, "RTL freeze").
+`make signoff` (scripts/signoff.sh) now builds both revisions of both
+levels, runs every sign-off and the project's own checks, flat timing of
+both revisions and `make handoff`. It has not yet finished from a clean
+checkout: the run on 35604be was lost in the top's ECO stage, and a new
+run was started on 1b59747 at 14:12 UTC on 2026-12-22.
 
 Open, by class:
-- the top: routing with the corrected spine rule, then its routed ECO stage
-  and the whole sign-off run; `levels` can pass now that slice-8 passes;
-- flat timing, insertion and skew of the unit on the new top
+- the top: a finished routed ECO stage and the whole sign-off run, then
+  `levels` (slice-9 passes);
+- flat timing, insertion and skew of the unit on the routed top
   (`scripts/flat_sta.tcl`), and the 869.5 ps trial on it;
-- the slice's hold at FF, +8.9 ps in sign-off against the 10 ps wanted
-  inside it (the ECO stage now reads parasitics before the SDC);
-- revision 2: the top's rounds, and the hand-off views of both revisions
-  (`make handoff` is not written);
-- `make signoff` from a clean checkout.
+- revision 2 of the top: its rounds (`make top-r2`) and sign-off
+  (signoff/lmu_top_r2.toml, a draft until revision 1 of the top is routed);
+- the hand-off views of both revisions (`make handoff`, written, not yet
+  run on a full build);
+- `make signoff` from a clean checkout to its end, and release 1.0.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| clock 1.10 GHz (909 ps), SS with 5% OCV and 27.3 ps uncertainty | slice: setup +16.1 ps (SS), hold +8.9 ps (FF), SIGNOFF PASS; top: not signed off (top-3: setup -14.0 ps, `scan_out` -80.5 ps, hold -18.7 ps); flat: not run on the new top (top-3: -105.9 ps setup, -36.8 ps hold) | slice-8, top-3 |
-| 1.15 GHz by timing ECO | slice: setup +20.8 ps (SS), hold +8.9 ps (FF) at 869.5 ps after one round of 158 SLVT swaps (0.51%), SIGNOFF PASS; top not started | slice-8-r2 |
+| clock 1.10 GHz (909 ps), SS with 5% OCV and 27.3 ps uncertainty | slice: setup +16.1 ps (SS), hold +12.4 ps (FF), SIGNOFF PASS (slice-9); top: not signed off (top-3: setup -14.0 ps, `scan_out` -80.5 ps, hold -18.7 ps); flat: not run on the new top (top-3: -105.9 ps setup, -36.8 ps hold) | slice-8, top-3 |
+| 1.15 GHz by timing ECO | slice: setup +20.8 ps (SS), hold +10.1 ps (FF) at 869.5 ps after one round of 158 SLVT swaps (0.51%), SIGNOFF PASS; top not started | slice-9-r2 |
 | 4 products per lane per cycle | 4.0 (bench, workload run) | signoff bench |
 | at most 17 cycles from last activation to first result | 16 | signoff bench |
 | about 230,000 placed cells | 267,626 (8 x 29,938 + 28,122), 1.16 times, since 6 lanes is the nearest setting; slice-8 holds 30,723 (doc/spec.rst, "Size") | slice-6, top-3, scripts/size_by_unit.tcl |
