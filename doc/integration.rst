@@ -20,7 +20,7 @@ each resets only its own domain.
 The clock insertion delay from the ``clk`` pin to any flip-flop or SRAM is
 specified at no more than 595 ps, with a skew within 100 ps, to match the
 activation buffer and the router on the tile's clock root. Inside a slice
-the tree takes 226 ps at SS with 48 ps of skew (slice-8, sign-off). At the
+the tree takes 226 ps at SS with 48 ps of skew (slice-8 and slice-9, sign-off). At the
 top a trunk and a symmetric spine reach all eight slice ``clk`` pins within
 1 ps of each other, and the top's own registers are delayed to the slices'
 internal insertion. On the placed top that gave 440 ps of insertion and a
@@ -82,8 +82,8 @@ in the top.
 =======================  ===================  ===================
 figure                   first revision       second revision
 =======================  ===================  ===================
-slice power, workload    28.1 mW (slice-8)    28.9 mW (slice-8-r2)
-slice static drop        0.49% (slice-8)      0.51% (slice-8-r2)
+slice power, workload    28.1 mW (slice-9)    28.9 mW (slice-9-r2)
+slice static drop        0.49% (slice-9)      0.51% (slice-9-r2)
 top power, workload      246.5 mW (top-3)     not built
 top static drop          1.26% (top-3)        not built
 =======================  ===================  ===================
