@@ -45,7 +45,8 @@ levels, runs every sign-off and the project's own checks, flat timing of
 both revisions and `make handoff`. It has not yet finished from a clean
 checkout: the run on 35604be was lost in the top's ECO stage, and the run
 started on 1b59747 at 14:12 UTC on 2026-12-22 was stopped with its
-session after the slice's flow (PASS), before any sign-off verdict. It has to be started
+session after the slice's flow, its sign-off (SIGNOFF PASS lmu_slice,
+1,127 s) and revision 2's slice rounds; the top had not started. It has to be started
 early in a session, since it takes about eight hours with revision 2.
 
 Open, by class:
