@@ -4,7 +4,8 @@ LMU integration notes
 The LMU is delivered as one hard block, ``lmu_top``, with its eight slices
 already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
-"LMU interface". The figures that are not yet signed off are marked so.
+"LMU interface". Both revisions are signed off at both levels in release
+1.0. The figures that rest on estimates are marked so.
 
 Clocks and resets
 -----------------
@@ -71,6 +72,46 @@ Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, and
 the budgets count from the mean clock arrival at the block's registers.
 ``clk``, ``rst_n`` and the ring and scan ports enter at the middle of the north
 edge.
+
+Pin map
+-------
+
+The die of ``lmu_top`` is 482.814 x 272.430 um. Its pins lie on the edges
+below, with x counted from the west edge and y from the south edge. The
+table was written by ``make pin-map`` (``scripts/pin_map.tcl``) from top-8's
+final database in ``make signoff`` on 31ad24d. Revision 2 keeps every pin.
+
+==================  ======  ====  =====  ======  ========================
+port                dir     bits  edge   layers  span along the edge, um
+==================  ======  ====  =====  ======  ========================
+``clk``             input   1     north  M7      x 241.424
+``rst_n``           input   1     north  M5      x 247.116
+``ring_clk``        input   1     north  M5      x 247.308
+``ring_rst_n``      input   1     north  M5      x 247.212
+``ring_in``         input   8     north  M7      x 240.144 to 242.064
+``ring_in_valid``   input   1     north  M7      x 240.528
+``ring_in_ready``   output  1     north  M7      x 242.192
+``ring_out``        output  8     north  M7      x 240.272 to 242.576
+``ring_out_valid``  output  1     north  M7      x 240.400
+``scan_en``         input   1     north  M5      x 247.020
+``scan_in``         input   16    north  M5, M7  x 235.404 to 247.312
+``scan_out``        output  16    north  M5, M7  x 236.076 to 246.800
+``act_data``        input   32    west   M6      y 152.336 to 156.304
+``act_valid``       input   1     west   M6      y 152.080
+``act_ready``       output  1     west   M6      y 152.208
+``wgt_addr``        input   11    west   M6      y 150.672 to 151.952
+``wgt_data``        input   192   west   M4, M6  y 130.832 to 150.544
+``wgt_valid``       input   1     west   M4      y 137.100
+``wgt_ready``       output  1     west   M4      y 136.524
+``res_data``        output  16    east   M6      y 135.184 to 137.360
+``res_valid``       output  1     east   M6      y 136.208
+``res_ready``       input   1     east   M6      y 137.104
+==================  ======  ====  =====  ======  ========================
+
+The west and east pins face the spine, and the north pins sit over the
+channel between the second and third slice columns. A slice has every pin
+on the edge that faces the spine (M5), and the north row is placed
+mirrored, so the pins of the two slices of a column line up.
 
 Power
 -----

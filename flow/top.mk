@@ -228,6 +228,12 @@ measure-bad:
 size-by-unit:
 	$(OPENROAD) -no_init -no_splash -exit scripts/size_by_unit.tcl
 
+# Pin map of both routed levels for the integration notes
+.PHONY: pin-map
+pin-map:
+	PIN_MAP_DB=$(SLICE_BUILD)/final.odb PIN_MAP_REPORT=$(SLICE_BUILD)/reports/pin_map.txt $(OPENROAD) -no_init -no_splash -exit scripts/pin_map.tcl
+	PIN_MAP_DB=$(TOP_BUILD)/final.odb PIN_MAP_REPORT=$(TOP_BUILD)/reports/pin_map.txt $(OPENROAD) -no_init -no_splash -exit scripts/pin_map.tcl
+
 scan-shift:
 	scripts/scan_shift.sh $(SLICE) && scripts/scan_shift.sh $(TOP)
 

@@ -96,3 +96,26 @@ beside the project, from 05:41 to 06:52 UTC, four runs side by side
    SIGNOFF PASS lmu_top_r2: 31 passed; not applicable: antenna, rebuilt, faults
 
 ``lock`` passed in each of these runs.
+
+Revision 2 rounds in this build
+-------------------------------
+
+The round reports of this build (``scripts/revision2_report.tcl``, clk at
+869.5 ps, each against the level's revision 1 database), in ps:
+
+==============  ==========  ==========  ==========  ==========  =====================  ============
+database        SS setup    SS setup    FF hold     FF hold     added / resized /      SLVT cells
+                WNS         TNS         WNS         TNS         moved                  (limit 25%)
+==============  ==========  ==========  ==========  ==========  =====================  ============
+slice, r1       -23.4       -199.2      +12.4       0.0         0 / 0 / 0              0 (0.00%)
+slice, round 1  +20.8       0.0         +10.1       0.0         0 / 158 / 0 (0.51%)    158 (0.51%)
+slice, round 2  +20.8       0.0         +10.1       0.0         0 / 164 / 0 (0.53%)    158 (0.51%)
+top, r1         -17.7       -102.5      +7.1        0.0         0 / 0 / 0              56 (0.19%)
+top, round 1    +15.2       0.0         +7.1        0.0         0 / 28 / 0 (0.09%)     84 (0.28%)
+==============  ==========  ==========  ==========  ==========  =====================  ============
+
+Counts are cumulative and the shares are of revision 1's standard cells
+(30,734 in the slice, 30,143 in the top; limit 4%). Revision 1 failed at
+869.5 ps over 24 slice endpoints and 11 top endpoints. No round removed an
+instance. The slice's round 2 keeps round 1's WNS, since its six LVT swaps
+serve flat timing under the top (runs/revision2-slice.rst).

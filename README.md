@@ -106,8 +106,9 @@ Nothing of the kit is copied here.
 Own measurements on the final databases: `make flat-sta` (flat timing,
 insertion and skew of the unit), `make trial-timing` (both levels at
 another period, with the cells on failing paths against the ECO's 4%),
-`make measure`, `make size-by-unit`, `make scan-shift` and `make xcheck`.
-Each was seen to fail on a bad input, and all but `size-by-unit` keep a
+`make measure`, `make size-by-unit`, `make pin-map` (the pin table of
+doc/integration.rst), `make scan-shift` and `make xcheck`. Each was seen
+to fail on a bad input, and all but `size-by-unit` and `pin-map` keep a
 make target for it (`flat-sta-self-test`, `trial-timing-bad`, `measure-bad`,
 `scan-shift-bad`, `xcheck-bad`).
 
