@@ -41,6 +41,7 @@ set flow_kinds {
   "clock buffers"         {^clkbuf_|^delaybuf_|^(clk|ring_clk)_(entry|trunk|centre|spine|branch|tap|register|gate)_buffer}
   "clock dummy loads"     {^clkload\d+$}
   "scan lockups, buffers" {^scan_lockup_|^scan_(input|output)_buffer_}
+  "scan repeaters"        {^scan_repeater_\d+_\d+$}
   "port buffers"          {^(input|output)\d+$}
   "hold buffers"          {^hold\d+$}
   "repair buffers"        {^(wire|load_slew|rebuffer|place|split|clone)\d+$}
@@ -351,7 +352,7 @@ proc count_level {block units} {
 }
 
 set row_order [concat [dict keys $top_units] [dict keys $slice_units] {
-  "tie cells" unattributed "clock buffers" "clock dummy loads" "scan lockups, buffers" "scan-enable buffers" "port buffers"
+  "tie cells" unattributed "clock buffers" "clock dummy loads" "scan lockups, buffers" "scan repeaters" "scan-enable buffers" "port buffers"
   "hold buffers, function" "hold buffers, scan data" "repair buffers, function" "repair buffers, scan data"
 }]
 

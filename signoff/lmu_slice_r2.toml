@@ -38,12 +38,13 @@ reason = "timing ECO of revision 2, with RTL, function, floorplan and pins froze
 figure = "period_ns"
 max = 0.8696
 
-# Instances added, resized or moved, as a share of revision 1's 30,723
-# standard cells (slice-8, before fill). A cell both resized and moved
-# counts twice, so the sum is an upper bound.
+# Instances added, resized or moved, as a share of revision 1's standard
+# cells, which are this database's placed cells less the ones added plus the
+# ones removed (30,734 in the slice and 30,143 in the top of release 1.0). A
+# cell both resized and moved counts twice, so the sum is an upper bound.
 [[goal]]
 figure = "changed_cells_pct"
-value = "100 * (cells_added + cells_resized + cells_moved) / 30723"
+value = "100 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 4.0
 
 # SRAM, with our own model: the kit's ORs a write into the word
