@@ -21,7 +21,8 @@ each resets only its own domain.
 The clock insertion delay from the ``clk`` pin to any flip-flop or SRAM is
 specified at no more than 595 ps, with a skew within 100 ps, to match the
 activation buffer and the router on the tile's clock root. Inside a slice
-the tree takes 226 ps at SS with 48 ps of skew (slice-8 and slice-9, sign-off). At the
+the tree takes 226 ps at SS on average (sign-off's mean arrival), 244.5 ps
+to the latest sink, with 48 ps of skew (slice-9). At the
 top a trunk and a symmetric spine reach all eight slice ``clk`` pins within
 1 ps of each other, and the top's own registers are delayed to the slices'
 internal insertion. On the routed top (top-8, flat timing of both levels
@@ -78,8 +79,9 @@ Pin map
 
 The die of ``lmu_top`` is 482.814 x 272.430 um. Its pins lie on the edges
 below, with x counted from the west edge and y from the south edge. The
-table was written by ``make pin-map`` (``scripts/pin_map.tcl``) from top-8's
-final database in ``make signoff`` on 31ad24d. Revision 2 keeps every pin.
+table was written by ``make pin-map`` (``scripts/pin_map.tcl``), run
+afterwards on the final database of top-8 that ``make signoff`` had built
+on 31ad24d. Revision 2 keeps every pin.
 
 ==================  ======  ====  =====  ======  ========================
 port                dir     bits  edge   layers  span along the edge, um
@@ -110,8 +112,9 @@ port                dir     bits  edge   layers  span along the edge, um
 
 The west and east pins face the spine, and the north pins sit over the
 channel between the second and third slice columns. A slice has every pin
-on the edge that faces the spine (M5), and the north row is placed
-mirrored, so the pins of the two slices of a column line up.
+on the edge that faces the spine (M5). The south row is placed mirrored
+(MX), so that edge faces the spine in both rows and the pins of the two
+slices of a column line up.
 
 Power
 -----
@@ -134,7 +137,7 @@ top static drop          1.26% (top-8)        1.29% (top-8-r2)
 Every power and drop figure is an estimate, since the SRAM has a typical
 timing view only and its power is the specification's 3.5 mW a macro. The
 top's power counts each slice at its own run's figure; all figures are
-sign-off's, from ``make signoff`` on ba777cc.
+sign-off's, from ``make signoff`` on 31ad24d (release 1.0).
 
 Hand-off views
 --------------

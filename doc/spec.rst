@@ -370,7 +370,8 @@ chain ``2s + i`` runs from ``scan_in[2s + i]`` into chain ``i`` of slice ``s``, 
 the RTL wires it, then from the slice's ``scan_out`` through its share of the
 top's flip-flops, and ends on a flip-flop in the spine below the north pins,
 which drives ``scan_out[2s + i]``. Where a chain passes from ``clk`` to
-``ring_clk`` and back (slice chain 1, and top chain 3), a lockup latch on the
+``ring_clk`` and back (slice chain 1, so every odd top chain, and the top's
+own share of chain 1), a lockup latch on the
 launching clock holds the data for half a shift cycle; no chain ends on the
 first stage of a synchroniser. Clock gates are the kit's
 integrated clock gate behind ``lmu_clock_gate``, with the test enable on
@@ -410,38 +411,36 @@ Size
 The requirements estimate the unit at about 230,000 placed cells and 32
 SRAMs, from 27,000 cells a slice and 14,000 in the top's own logic with the
 planned 8 lanes. We build 6 lanes, the nearest setting. The signed-off
-unit (runs slice-9 and top-8) holds 276,015 placed cells, 8 x 30,734 in the
-slices and 30,143 in the top, and 24 SRAMs, 1.20 times the estimated
-count (standard cells without taps, fill, decap and macros, as
-``scripts/trial_timing.tcl`` counts them on the final databases). The
-table below and the count by unit that follows are of runs slice-6 and
-top-3, the first full pass, which held 267,626; the later builds added
-hold and slew buffers after routing and the SLVT ``scan_in`` repeaters.
+unit of release 1.0 (runs slice-9 and top-8) holds 276,015 placed cells and
+24 SRAMs, 1.20 times the estimated count. A placed cell is a standard cell
+of the final database, tie cells included.
 
 =========  ======  ============  ===========  ==========================
 level      copies  placed cells  in the unit  requirements' estimate
 =========  ======  ============  ===========  ==========================
-slice      8       29,938        239,504      27,000 a slice (8 lanes)
-top        1       28,122        28,122       14,000
-unit                             267,626      230,000
+slice      8       30,734        245,872      27,000 a slice (8 lanes)
+top        1       30,143        30,143       14,000
+unit                             276,015      230,000
 =========  ======  ============  ===========  ==========================
 
-A placed cell is a standard cell of the final database, tie cells included.
-Taps (1,353 in a slice and 10,332 in the top) and fill and decap cells
-(39,509 and 117,512) carry no logic and are not counted. The SRAMs and the
-slices are macros. With its taps the unit holds 288,782 cells.
+Taps (1,352 in a slice and 10,332 in the top) and fill and decap cells
+(39,860 and 119,111) carry no logic and are not counted. The SRAMs and the
+slices are macros. With its taps the unit holds 297,163 cells. The first
+full pass (runs slice-6 and top-3) held 267,626 placed cells. The later
+builds added the routed ECO's hold and slew buffers, the top's own clock
+tree and the ``scan_in`` repeaters.
 
-The counts come from ``scripts/size_by_unit.tcl``, run at 22:32 UTC on 21
-December 2026 on the final databases of runs slice-6 (written at 17:59 UTC
-that day) and top-3 (20:03 UTC). The script gives each register, clock gate and latch to its
-unit by the name that synthesis keeps on it, and every other synthesized
-cell to the unit of the registers that it feeds. A cell that feeds several
-units goes to the nearest, and a cell that feeds only slice, SRAM or port
-pins goes to the registers that feed it. The cells that the physical flow
-adds are counted by the names that its commands give them and by the pins
-that they serve. Every flip-flop is a scan flip-flop that replaced a
-synthesized one in place, so scan replacement adds no cells. The totals are
-exact, and the rows are exact except where a cell feeds several units.
+The counts by unit below come from ``scripts/size_by_unit.tcl`` (``make
+size-by-unit``), run on the final databases of ``make signoff`` on 31ad24d.
+The script gives each register, clock gate and latch to its unit by the
+name that synthesis keeps on it, and every other synthesized cell to the
+unit of the registers that it feeds. A cell that feeds several units goes
+to the nearest, and a cell that feeds only slice, SRAM or port pins goes to
+the registers that feed it. The cells that the physical flow adds are
+counted by the names that its commands give them and by the pins that they
+serve. Every flip-flop is a scan flip-flop that replaced a synthesized one
+in place, so scan replacement adds no cells. The totals are exact, and the
+rows are exact except where a cell feeds several units.
 
 The top's own cells are these. Registers are flip-flops, latches and clock
 gates.
@@ -449,33 +448,36 @@ gates.
 ==========================  ======  =========  ==================================================
 unit                        cells   registers  content
 ==========================  ======  =========  ==================================================
-sequencer                   290     51         direction, beat and settle counts, credits,
+sequencer                   266     47         direction, beat and settle counts, credits,
                                                scale tag
 activation skew             1,412   700        west activation register, one register in
                                                column node 0 and 7, 6 and 5 in the others
-weight path                 2,060   1,024      west weight register, one register a column,
+weight path                 2,059   1,024      west weight register, one register a column,
                                                slice decode
 drain chains                3,092   1,544      one 193-bit register per column node and row,
                                                OR merge
-finalizers                  10,543  751        both finalizers with their clock gates
-result FIFO                 4,241   804        48 entries of 16 bits, read multiplexer,
+finalizers                  10,556  751        both finalizers with their clock gates
+result FIFO                 4,299   804        48 entries of 16 bits, read multiplexer,
                                                pointers, result register, credit return
 ring node 0                 351     76         node 0, LENGTH, SCALE, STATUS and TAKEN, ring
                                                side of the crossing, exit register
-configuration               68      21         core side of the configuration crossing
+configuration               70      21         core side of the configuration crossing
 reset synchronisers         6       4          ``rst_n`` and ``ring_rst_n``
 tie cells                   1
-clock buffers               532                tree, entry buffer under the pin, 15 delay
-                                               buffers of the tree's latency balance
-clock dummy loads           390                loads that balance tree nets, driving nothing
-scan lockup latches         2                  top chain 2 between ``clk`` and ``ring_clk``
-scan-enable buffers         73                 ``scan_en`` tree
+clock buffers               816                both clocks' entry buffers, trunks, spines and
+                                               taps, the top registers' trees and their
+                                               delay buffers
+clock dummy loads           500                loads that balance tree nets, driving nothing
+scan lockup latches         2                  top chain 1 between ``clk`` and ``ring_clk``
+scan repeaters              40                 ``scan_in`` wires from the north pins to the
+                                               slices, every 80 um
+scan-enable buffers         74                 ``scan_en`` tree
 port buffers                311                one per port bit in use
-hold buffers, function      1,868              1,271 of them before weight-path registers
-hold buffers, scan data     1,104              before ``SI`` pins
-repair buffers, function    1,759              slew, capacitance and setup repair
-repair buffers, scan data   19
-total                       28,122  4,977
+hold buffers, function      1,712
+hold buffers, scan data     2,349              before ``SI`` pins
+repair buffers, function    2,213              slew, capacitance and setup repair
+repair buffers, scan data   14
+total                       30,143  4,973
 ==========================  ======  =========  ==================================================
 
 In the slice the lanes take most of the cells:
@@ -483,51 +485,53 @@ In the slice the lanes take most of the cells:
 ==========================  ======  =========  ==================================================
 unit                        cells   registers  content
 ==========================  ======  =========  ==================================================
-lanes                       23,483  2,881      six lanes of 3,914 cells, each with its
+lanes                       23,444  2,881      six lanes of about 3,907 cells, each with its
                                                activation register and bin clock gate
 input registers             37      35         activation beat from the column node
-SRAM interface              671     324        weight write register, read counters, read data
+SRAM interface              668     324        weight write register, read counters, read data
                                                registers, three SRAM clock gates
-drain                       2,333   193        AND-OR drain buses of both halves, half select,
+drain                       2,312   193        AND-OR drain buses of both halves, half select,
                                                drain register
-ring node and status        207     53         ring node, saturation flags and their crossing
+ring node and status        202     53         ring node, saturation flags and their crossing
 reset synchronisers         6       4          ``rst_n`` and ``ring_rst_n``
-clock tree                  756                429 buffers and 327 dummy loads
-scan                        84      2          two lockup latches, four chain port buffers,
-                                               78 scan-enable buffers
+clock tree                  746                427 buffers and 319 dummy loads
+scan                        82      2          two lockup latches, four chain port buffers,
+                                               76 scan-enable buffers
 port buffers                450
-hold buffers                1,142              637 on functional paths (276 of them before the
-                                               SRAM write-data pins), 505 before ``SI`` pins
-repair buffers              769                slew, capacitance and setup repair
-total                       29,938  3,492
+hold buffers                2,061              790 on functional paths, 1,271 before ``SI``
+                                               pins
+repair buffers              726                slew, capacitance and setup repair
+total                       30,734  3,492
 ==========================  ======  =========  ==================================================
 
-1,978 of the slice's cells feed both a lane's bins and the drain register.
-By nearness 733 of them count with the lanes and 1,241 with the drain, so
-those two rows are estimates within that number. In the top only 49 cells
+1,895 of the slice's cells feed several units and count with the nearest,
+most of them between a lane's bins and the drain register, so the lanes
+and drain rows are estimates within that number. In the top only 51 cells
 feed several units.
 
-Against the estimate, a slice of 6 lanes is 11% larger than the estimate
-for 8. Its synthesized logic takes 26,737 cells and the flow adds 3,201
-(11%). The top's own logic takes 22,064 cells, 1.58 times its estimate. The
-finalizers alone take 10,543, since the bin scaling, the 35-bit sum, the
-normalisation and the log2 conversion of each take about 5,300 cells, and the
-result FIFO takes 4,241. The flow adds 6,058 cells (22%) to the top, half of
-them hold buffers. Over the unit, synthesized logic comes to 235,960 cells,
-2.6% over the estimate, and the flow's cells to 31,666. Eight lanes would give
-about 350,000 placed cells, 1.5 times the requirement. That is an estimate,
-which scales each slice with its lanes and the top's weight path, FIFO and
-spine delays with theirs. Six lanes therefore come nearest. They cost a
-quarter of the rate (192 products a cycle for the unit instead of 256, still 4
-a lane) and leave 24 SRAMs in the unit instead of 32.
+Against the estimate, a slice of 6 lanes is 14% larger than the estimate
+for 8. Its synthesized logic takes 26,669 cells and the flow adds 4,065
+(13%). The top's own logic takes 22,112 cells, 1.58 times its estimate. The
+finalizers alone take 10,556, since the bin scaling, the 35-bit sum, the
+normalisation and the log2 conversion of each take about 5,300 cells, and
+the result FIFO takes 4,299. The flow adds 8,031 cells (27%) to the top,
+half of them hold buffers. Over the unit, synthesized logic comes to
+235,464 cells, 2.4% over the estimate, and the flow's cells to 40,551.
+Eight lanes would give about 350,000 placed cells, 1.5 times the
+requirement. That is an estimate from the first full pass, which scales
+each slice with its lanes and the top's weight path, FIFO and spine delays
+with theirs. Six lanes therefore come nearest. They cost a quarter of the
+rate (192 products a cycle for the unit instead of 256, still 4 a lane)
+and leave 24 SRAMs in the unit instead of 32.
 
-Three groups of cells do no arithmetic. The kit's scan flip-flop has only an
-inverted output, so synthesis adds an inverter to most pipeline registers:
-686 in the activation skew, 1,022 in the weight path and 772 in the drain
-chains, 2,480 in the top. 1,271 of the top's functional hold buffers stand
-before weight-path registers, which take their data straight from the
-previous column's register. The unit's 3,006 clock dummy loads (327 a slice
-and 390 in the top) only balance the loads on tree nets.
+Three groups of cells do no arithmetic. The kit's scan flip-flop has only
+an inverted output, so synthesis adds an inverter to most pipeline
+registers (2,480 in the top in the first full pass: 686 in the activation
+skew, 1,022 in the weight path and 772 in the drain chains). Most of the
+top's functional hold buffers stand before weight-path registers, which
+take their data straight from the previous column's register (1,271 of
+1,868 in the first full pass). The unit's 3,052 clock dummy loads (319 a
+slice and 500 in the top) only balance the loads on tree nets.
 
 Slice size
 ~~~~~~~~~~
@@ -537,8 +541,9 @@ synthesized cells after scan replacement, plus taps and macros, over the slice
 core. The core side follows from the synthesized netlist, and the floorplan
 script computes it. Taps, hold buffers, the clock tree and repair then add 8 to
 24% of cell area, so the routed slice was expected to read about 57 to 62%.
-The routed slice reads 53.9% (run slice-6), since the clock tree and repair
-added only 6% of cell area at this slack. The run records show both figures.
+The routed slice reads 54.4% (run slice-9), since the clock tree, hold
+buffers and repair added only 5% of cell area at this slack. The run
+records show both figures.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -575,13 +580,31 @@ are taken off the macro tree and joined to the register tree.
 In the slice each SRAM is clocked through its own clock gate, sized up to
 ICGx4 because an ICGx1 gave a 251 ps slew into the SRAM's clock pin. The gate
 joins the register tree at the level whose arrival, plus the gate's own 70
-ps, is nearest the flip-flops' mean. The slice tree measured 241 ps of
-insertion and 30 ps of skew over its 3,438 sinks (run slice-6, flat timing at
-SS). At the top the tree builder reads each slice's insertion from its timing
-view and delays the top's own flip-flops to match, and a BUFx16f under the
-north-edge pin drives the trunk to the spine. Flat timing across both levels
-gives 499 ps of insertion and 104 ps of skew (run top-3), so the skew is 4 ps
-over the limit.
+ps, is nearest the flip-flops' mean. On slice-9 the tree reaches its 3,438
+sinks with 244.5 ps of insertion at the latest and 46.8 ps of skew (flat
+timing of the slice alone at SS), a little over the plan's 40 ps within a
+slice, which the unit's skew absorbs.
+
+At the top, ``flow/top_clock_tree.tcl`` builds each clock's tree from the
+floorplan. A BUFx16f under the north pin drives the trunk, with one
+repeater, down the channel between the second and third columns to a
+BUFx16f at the spine centre. From there a symmetric tree of BUFx12f runs
+along the spine to one tap per column, and each tap drives the north and
+the south slice's pin through equal wires, since the mirrored rows put
+both pins at the same x. The trunk and spine nets carry a rule of double
+spacing on M4 to M7. The global router keeps them on M4 and M5, the lowest
+layers of the clock's range, because it gives a layer range to all clock
+nets together and not to one net, so the trunk does not use the upper layers
+that the plan names. The measured figures below meet the targets with
+this. The top's own registers hang on roots fed from the spine, with delay
+buffers that bring their mean arrival to the slices' internal insertion,
+and ``ring_clk`` is built the same way.
+
+Flat timing across both levels of release 1.0 (top-8 on slice-9,
+``scripts/flat_sta.tcl``) gives 411.0 ps of insertion and 48.3 ps of skew at
+SS over every flip-flop and SRAM of the unit. The eight slice ``clk`` pins
+lie within 1.3 ps of each other, and the top's own sinks within 19.5 ps of
+the slices' mean.
 
 Power
 -----

@@ -7,14 +7,15 @@ returns 48 log8 dot products per vector of 128 to 1,024 terms. Eight identical
 hardened slices (`lmu_slice`, 6 lanes and 3 SRAMs of 256 x 64 each) sit in two
 rows around a spine that holds the top level (`lmu_top`): the sequencer, the
 activation skew, the weight pipeline, two finalizers, the result FIFO and
-node 0 of the register ring. Revision 1 runs at 1.10 GHz; revision 2 is to
-reach 1.15 GHz by timing ECO on the routed databases.
+node 0 of the register ring. Revision 1 runs at 1.10 GHz, and revision 2
+reaches 1.15 GHz by timing ECO on revision 1's routed databases.
 
-![Routed slice (run slice-9)](runs/pictures/lmu_slice_routed.png)
+![Routed top with its eight slices (run top-8)](runs/pictures/lmu_top_routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers
-and ordering rules in [doc/interface.rst](doc/interface.rst), the review of
-the plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
+and ordering rules in [doc/interface.rst](doc/interface.rst), the notes for
+integration in [doc/integration.rst](doc/integration.rst), the review of the
+plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/).
 
 ## Status
@@ -22,8 +23,10 @@ the plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 **Release 1.0** is commit 31ad24d (tag `v1.0`). `make signoff` ran on that
 commit in a fresh clone with an empty build folder, from 02:01 to 05:34 UTC
 on 2026-12-23 (213 minutes), and passed all 20 of its steps
-(runs/release-1.0.rst). The commits after it change only documents and
-run records. Its verdicts:
+(runs/release-1.0.rst). Later commits change documents, run records, the
+report scripts `scripts/pin_map.tcl` and `scripts/size_by_unit.tcl`, which no
+build stage reads, and the form of revision 2's change-share goal in
+signoff/. Both revisions are signed off at both levels:
 
 | level | revision 1 (909 ps, 1.10 GHz) | revision 2 (869.5 ps, 1.15 GHz) |
 |---|---|---|
@@ -34,6 +37,9 @@ run records. Its verdicts:
 With `--release` (nothing may be open), run on the same databases from the
 working repository, all four passed again, `lock` included: lmu_slice 29,
 lmu_slice_r2 30, lmu_top 30 and lmu_top_r2 31 checks (runs/release-1.0.rst).
+
+Revision 2's clock is 869.5 ps, the plan's figure, which lies 0.07 ps under
+1/1.15 GHz (869.57 ps). Its sign-off goal is a period of at most 869.6 ps.
 
 The project's own checks in the same run passed, each with its bad input
 failing as it should: the four-state check, scan shift through the 2 slice
@@ -61,29 +67,45 @@ revision 2 rounds changed 164 and 28.
 The RTL is frozen at commit eef8f96 (doc/spec.rst, "RTL freeze").
 
 Open: nothing stands in signoff/pending. Known weaknesses are listed in
-doc/verification.rst ("Not run") and in the run records.
+doc/verification.rst ("Not run") and in the run records. The weightiest:
+sign-off's DRC deck reads a draw of 275 of the top's 1,372 windows, and the
+top's detailed router ended its last ECO pass with 134 markers of its own
+(runs/top-route.rst); every power and IR figure rests on the SRAM's typical
+view and is an estimate.
 
-![Routed top, run top-8](runs/pictures/lmu_top_routed.png)
+## Targets
 
-| target (the specification's) | measured | run |
-|---|---|---|
-| clock 1.10 GHz (909 ps), SS with 5% OCV and 27.3 ps uncertainty | slice setup +16.1 ps, hold +12.4 ps (FF); top setup +21.8 ps, hold +7.1 ps (FF); flat setup +16.0 ps, hold +7.1 ps (FF); SIGNOFF PASS at both levels | slice-9, top-8, 31ad24d |
-| 1.15 GHz by timing ECO | slice +20.8 ps after 164 changes (0.53%), top +15.2 ps after 28 swaps (0.09%), SIGNOFF PASS at both levels; flat setup +15.2 ps, hold +7.1 ps (FF) | slice-9-r2 round 2, top-8-r2, 31ad24d |
-| 4 products per lane per cycle | 4.0 (bench, workload run) | signoff bench |
-| at most 17 cycles from last activation to first result | 16 | signoff bench |
-| about 230,000 placed cells | 276,015 (8 x 30,734 + 30,143 standard cells), 1.20 times, since 6 lanes is the nearest setting (doc/spec.rst, "Size") | slice-9, top-8 |
-| 32 SRAM macros | 24, 3 a slice, because 6 lanes per slice came nearest the cell count (doc/spec.rst, "Size") | |
-| slice utilization 52% | 51.8% at floorplan, 54.4% routed | slice-9 |
-| channels at most 12 um | 12.0 um | top-8, floorplan check |
-| SLVT at most 25% per level | revision 1: slice 0%, top 56 cells (0.19%, the `scan_in` wires); revision 2: slice 158 cells (0.51%), top 84 cells (0.28%) | slice-9, top-8 |
-| insertion delay at most 595 ps, skew at most 100 ps | flat, SS: 411.0 ps, 48.3 ps | top-8 |
-| static IR drop 3% per rail (1% slice, 2% top) | slice 0.49% (r2 0.51%); top 1.26% (r2 1.29%) with each bump modelled as its 16 um pad | slice-9, top-8 |
-| scan shift through every chain | slice 2 of 2 chains; top 16 of 16 | slice-9, top-8, scripts/scan_shift.sh |
-| no unknown control output after reset (four-state) | pass | scripts/xcheck.sh |
-| coverage 90% of lines and branches | top 100% / 99.5%, slice 100% / 100% | signoff coverage |
+Every figure below comes from `make signoff` on 31ad24d (slice-9, top-8 and
+their revision 2), unless a row names another run.
 
-Figures that rest on the SRAM's typical-only view and on the
-specification's 3.5 mW per SRAM (power, IR drop) are estimates.
+| target (the specification's) | revision 1 | revision 2 | measured by |
+|---|---|---|---|
+| core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +16.1 ps, top +21.8 ps; flat +16.0 ps | slice +20.8 ps, top +15.2 ps; flat +15.2 ps | sign-off slack, `scripts/flat_sta.tcl` |
+| hold 8 ps uncertainty, at SS and FF | slice +12.4 ps, top +7.1 ps, flat +7.1 ps (FF) | slice +10.1 ps, top +7.1 ps, flat +7.1 ps (FF) | sign-off slack, flat timing |
+| SS at 0.63 V, 100 C, 5% OCV; setup uncertainty 3% (27.3 ps) | every check at SS with these | same, 27.3 ps kept | sign-off corners |
+| ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,098.0 ps, hold +7.1 ps | same | sign-off slack, crossings; flat timing |
+| input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels | met | sign-off slack (port budgets) |
+| modes functional and scan shift; full scan, clock gating | 16 chains of 2,052 or 2,053, all pass shift; gates per lane, SRAM and finalizer | flavour swaps only, equivalent by sign-off; shift simulated on revision 1 | `scripts/scan_shift.sh`, sign-off structure |
+| outline: two rows of four slices around a spine | 482.814 x 272.430 um die | frozen | floorplan check |
+| slice utilization 52% | 51.8% at floorplan, 54.4% routed | frozen | floorplan check |
+| channels at most 12 um | 12.0 um | frozen | floorplan check |
+| pins: activations and weights west, results east, clock and ring north middle | as specified (doc/integration.rst, "Pin map") | frozen | floorplan check, `scripts/pin_map.tcl` |
+| layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | sign-off routing |
+| insertion at most 595 ps, skew at most 100 ps | 411.0 ps, 48.3 ps (flat, SS) | 411.0 ps, 48.3 ps | flat timing |
+| SLVT at most 25% per level | slice 0%, top 56 cells (0.19%, the `scan_in` wires) | slice 158 (0.51%), top 84 (0.28%) | sign-off, `scripts/measure.tcl` |
+| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.49%, top 1.26% (estimates) | slice 0.51%, top 1.29% (estimates) | sign-off ir |
+| at most 17 cycles from last activation to first result | 16 | 16 | sign-off bench |
+| 4 products per lane per cycle | 4.0 (workload run) | 4.0 | sign-off bench |
+| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.53%, top 0.09%; equiv and frozen pass | sign-off frozen, equiv, goals |
+| about 230,000 placed cells | 276,015 (8 x 30,734 + 30,143), 1.20 times; 267,626 in the first full pass (slice-6, top-3) | unchanged | `scripts/size_by_unit.tcl` |
+| 32 SRAM macros | 24, 3 a slice | unchanged | |
+| coverage (lines and branches) | top 100% / 99.5%, slice 100% / 100% | same RTL | sign-off coverage |
+| no unknown control output after reset | pass | same RTL | `scripts/xcheck.sh` |
+
+The cell count and the SRAM count differ from the requirements' estimates
+because 6 lanes per slice, the nearest accepted setting, came nearest the
+cell count; 8 lanes would give about 350,000 placed cells (doc/spec.rst,
+"Size").
 
 ## Tools
 
