@@ -62,17 +62,17 @@ Own checks
 Flat timing, both levels linked (``scripts/flat_sta.tcl``), 0 of 10 checks
 failed for each revision:
 
-=========================  =================  =================
-figure                     revision 1, 909    revision 2, 869.5
-=========================  =================  =================
-func setup, SS / FF        +16.0 / +154.4     +15.2 / +143.6
-func hold, SS / FF         +27.6 / +7.1       +24.4 / +7.1
-shift setup, SS / FF       +4,098.0 / +4,340.9  +4,098.0 / +4,340.9
-shift hold, SS / FF        +27.6 / +7.1       +27.6 / +7.1
-insertion, SS (limit 595)  411.0              411.0
-skew, SS (limit 100)       48.3               48.3
-slice clk pins apart, SS   1.3                1.3
-=========================  =================  =================
+=========================  =====================  =====================
+figure                     revision 1, 909        revision 2, 869.5
+=========================  =====================  =====================
+func setup, SS / FF        +16.0 / +154.4         +15.2 / +143.6
+func hold, SS / FF         +27.6 / +7.1           +24.4 / +7.1
+shift setup, SS / FF       +4,098.0 / +4,340.9    +4,098.0 / +4,340.9
+shift hold, SS / FF        +27.6 / +7.1           +27.6 / +7.1
+insertion, SS (limit 595)  411.0                  411.0
+skew, SS (limit 100)       48.3                   48.3
+slice clk pins apart, SS   1.3                    1.3
+=========================  =====================  =====================
 
 Figures in ps. The four-state check, scan shift through the 2 slice and 16
 top chains, the floorplan and scan check and the measurements passed, and

@@ -41,20 +41,43 @@ on those functional endpoints, by name, so every chain passage is timed for
 setup and hold like any other path. A name that matches nothing stops the
 flow, since every stage fails on a warning while the SDC is read.
 
-With the new SDCs on the same netlists, the passages time with the lockup
-latch's half period (ps, SS):
+With the new SDCs on the same netlists, the passages timed with the lockup
+latch's half period (ps, SS, an OpenSTA probe on slice-6 and top-3):
 
-============================================  =======  =======
-passage                                       setup    hold
-============================================  =======  =======
-slice, clk to ring_clk (ring reset sync SI)                                       +4,406   +5,203
-slice, ring_clk to clk (lane 1 SI)                                                +4,728   +4,883
-top, clk to ring_clk (``ring_link[64]``)                                          +4,179   +5,343
-top, ring_clk to clk (``column_write_data``)                                      +4,296   +5,217
-============================================  =======  =======
+=============================================  =======  =======
+passage                                        setup    hold
+=============================================  =======  =======
+slice, clk to ring_clk (ring reset sync SI)    +4,406   +5,203
+slice, ring_clk to clk (lane 1 SI)             +4,728   +4,883
+top, clk to ring_clk (``ring_link[64]``)       +4,179   +5,343
+top, ring_clk to clk (``column_write_data``)   +4,296   +5,217
+=============================================  =======  =======
 
-The passages of the restitched top (ring segment on chain 3) and FF are
-timed by sign-off's ``shift`` mode at SS and FF and by
-``scripts/flat_sta.tcl``; their figures are in the sign-off records of
-slice-8 and top-4.
+Release 1.0
+-----------
 
+In the restitched top the top's own passages lie on chain 1, and every odd
+chain carries its slice's chain 1. ``scripts/flat_sta.tcl`` now prints, in
+its ``shift`` sessions, the worst path into each lockup latch and the worst
+path through it to the other clock's flip-flop, for setup and hold. It ran
+on the release databases of ``make signoff`` on 31ad24d (top-8 on slice-9,
+both levels linked), in ps:
+
+==========================  ======  ====================  ==========  ====================  ====================
+latch                       corner  into, setup           into, hold  through, setup        through, hold
+==========================  ======  ====================  ==========  ====================  ====================
+top ``scan_lockup_1_0``     SS      +4,632.9              +62.7       +4,348.7              +5,200.1
+top ``scan_lockup_1_1``     SS      +4,647.0              +57.9       +4,341.3              +5,185.2
+slice ``scan_lockup_1_0``   SS      +4,666.1 to +4,666.5  +47.1       +4,384.7 to +4,398.3  +5,156.5 to +5,172.3
+slice ``scan_lockup_1_1``   SS      +4,654.2 to +4,655.2  +45.9       +4,653.0 to +4,669.9  +4,888.3 to +4,903.0
+top ``scan_lockup_1_0``     FF      +4,655.8              +24.5       +4,524.9              +5,082.2
+top ``scan_lockup_1_1``     FF      +4,668.5              +24.9       +4,505.8              +5,080.6
+slice ``scan_lockup_1_0``   FF      +4,676.1 to +4,676.4  +19.6       +4,524.7 to +4,536.4  +5,071.8 to +5,085.2
+slice ``scan_lockup_1_1``   FF      +4,673.4 to +4,675.2  +18.7       +4,679.7 to +4,695.2  +4,914.7 to +4,928.2
+==========================  ======  ====================  ==========  ====================  ====================
+
+The slice rows span the eight copies. The path into a latch comes from a
+flip-flop of the latch's own clock, and the path through it ends on a
+flip-flop of the other clock, which the latch holds for half a shift
+period. Sign-off's ``shift`` mode times the same paths at SS and FF in each
+level alone and passed (runs release-1.0.rst).

@@ -434,6 +434,32 @@ if {"timing" in $measures} {
   line ""
 }
 
+# Chain passages between clk and ring_clk in shift: the worst path into
+# each lockup latch and the worst path through it, for setup and hold
+proc passage_slack {side args} {
+  set ends [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return "none"
+  }
+  return [format "%.1f" [get_property [lindex $ends 0] slack]]
+}
+
+if {"timing" in $measures && $mode eq "shift"} {
+  step lockups {
+    set latches [get_cells -hierarchical -quiet *scan_lockup_*]
+    if {![llength $latches]} {
+      error "no scan lockup latch"
+    }
+    foreach latch [lsort -dictionary [lmap cell $latches {get_full_name $cell}]] {
+      set data [get_pins $latch/D]
+      set latch_output [get_pins $latch/Q]
+      line [format "INFO lockup           %-32s into: setup %s, hold %s; through: setup %s, hold %s ps" $latch \
+        [passage_slack max -to $data] [passage_slack min -to $data] \
+        [passage_slack max -through $latch_output] [passage_slack min -through $latch_output]]
+    }
+  }
+}
+
 # Clock tree: arrival of the rising clk edge at every flip-flop and SRAM
 # clock pin, midway between the early and late arrival, as the sign-off
 # command counts latency. Clock gates and lockup latches are no sinks.
