@@ -16,7 +16,7 @@ KIT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/l
 	$(ASAP7)/lef/fakeram_256x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: all slice slice-ci FORCE
+.PHONY: all slice FORCE
 all: slice
 
 # Slice
@@ -34,9 +34,6 @@ SLICE_STAGES := synth scan floorplan macros pins power taps global_place place s
 slice_output = $(SLICE_BUILD)/$(1).$(if $(filter synth,$(1)),v,odb)
 
 slice: $(SLICE_BUILD)/final.gds $(SLICE_ABSTRACT) $(SLICE_BUILD)/$(SLICE).png
-
-# CI runs the slice through global placement
-slice-ci: $(call slice_output,global_place)
 
 $(foreach stage,$(SLICE_STAGES),$(eval slice-$(stage): $(call slice_output,$(stage))))
 .PHONY: $(addprefix slice-,$(SLICE_STAGES)) slice-abstract slice-picture slice-times slice-clean

@@ -95,7 +95,7 @@ specification's) and, after the slash, the placed or routed one.
      - not run
      - not kept
      - 21,569 synthesized
-     - ,
+     - not measured
      - top-placement.rst
    * - top-2a
      - lmu_top, slice by its placed abstract, stock net weights
@@ -107,7 +107,7 @@ specification's) and, after the slash, the placed or routed one.
      - not run
      - 3,631
      - 23,507
-     - ,
+     - not measured
      - top-placement.rst
    * - top-2
      - lmu_top, timing-driven net weights raised
@@ -119,7 +119,7 @@ specification's) and, after the slash, the placed or routed one.
      - not run
      - 3,643
      - 23,643
-     - ,
+     - not measured
      - top-placement.rst
    * - slice-6
      - lmu_slice, slice-5 netlist, stitched, clock tree cts-4, routed
@@ -155,7 +155,7 @@ specification's) and, after the slash, the placed or routed one.
      - 0
      - 4,160
      - 28,122
-     - ,
+     - not measured
      - top-route.rst, top-signoff.rst
    * - top-3s
      - lmu_top, top-3's netlist, sequencer registers held at the west pins
@@ -167,7 +167,7 @@ specification's) and, after the slash, the placed or routed one.
      - not run
      - not kept
      - not kept
-     - ,
+     - not measured
      - top-sequencer-placement.rst
    * - top-3c
      - lmu_top, top-3's stitched netlist, clock trees built from the floorplan
@@ -179,7 +179,7 @@ specification's) and, after the slash, the placed or routed one.
      - not run
      - not kept
      - not kept
-     - ,
+     - not measured
      - top-clock-tree.rst
    * - slice-8
      - lmu_slice, shift SDC timing the chain passages, no FSM extraction,
@@ -205,7 +205,7 @@ specification's) and, after the slash, the placed or routed one.
      - 17 (stopped)
      - not kept
      - not kept
-     - ,
+     - not measured
      - top-route.rst
    * - slice-8-r2
      - lmu_slice revision 2 at 869.5 ps, round 1: 158 SLVT swaps on
@@ -231,7 +231,7 @@ specification's) and, after the slash, the placed or routed one.
      - not reached
      - not kept
      - not kept
-     - ,
+     - not measured
      - top-route.rst
    * - top-4c
      - lmu_top, top-4's placement with scan_in repeaters every 80 um
@@ -243,7 +243,7 @@ specification's) and, after the slash, the placed or routed one.
      - not run
      - not kept
      - not kept
-     - ,
+     - not measured
      - top-route.rst
    * - slice-9
      - lmu_slice, slice-8's flow with the ECO stage reading the parasitics
@@ -283,7 +283,7 @@ specification's) and, after the slash, the placed or routed one.
      - 0 (route), ECO not finished
      - not kept
      - not kept
-     - ,
+     - not measured
      - top-route.rst
    * - slice-9 (rebuilt)
      - lmu_slice, rebuilt by ``make signoff`` on d7a5174 from an empty
@@ -311,7 +311,7 @@ specification's) and, after the slash, the placed or routed one.
      - 161 (ECO)
      - 4,271
      - 29,940
-     - , / 76.4
+     - not measured / 76.4
      - top-route.rst, top-signoff.rst
    * - top-7
      - lmu_top on slice-9: SLVT ``scan_in`` wires, BUFx8 wide clock
@@ -326,7 +326,7 @@ specification's) and, after the slash, the placed or routed one.
      - 0 (ECO)
      - not kept
      - 30,035
-     - , / 76.4
+     - not measured / 76.4
      - top-route.rst, revision2-top.rst
    * - top-8
      - top-7 with a second, incremental routed ECO pass (repair SDC
@@ -339,7 +339,7 @@ specification's) and, after the slash, the placed or routed one.
      - 134 (ECO)
      - 4,291
      - 30,143
-     - , / 76.4
+     - not measured / 76.4
      - top-route.rst, top-signoff.rst
    * - top-8-r2
      - lmu_top revision 2 at 869.5 ps on top-8, round 1: 28 swaps
@@ -353,7 +353,7 @@ specification's) and, after the slash, the placed or routed one.
      - 0 (sign-off DRC)
      - 4,291
      - 30,143
-     - , / 76.4
+     - not measured / 76.4
      - revision2-top.rst
    * - slice-9-r2, round 2
      - lmu_slice revision 2: round 1 and 6 LVT swaps on the buffers
@@ -381,8 +381,35 @@ specification's) and, after the slash, the placed or routed one.
      - 0 (sign-off DRC)
      - 4,291
      - 30,143
-     - , / 76.4
+     - not measured / 76.4
      - revision2-top.rst
+   * - trial-1
+     - both levels of slice-6 and top-3 timed at 869.6 ps
+       (``scripts/trial_timing.tcl``): 329 slice cells (1.10%) and 438 top
+       cells (1.56%) on failing paths or hold endpoints
+     - routed, timing only
+     - -125.6 (top, flat), -28.0 (slice)
+     - -2,300.7 (top, flat)
+     - -15.0 (FF, flat)
+     - not run
+     - not run
+     - not measured
+     - 29,938 (slice), 28,122 (top)
+     - not measured
+     - trial-1150mhz.rst
+   * - trial-2
+     - both levels of slice-9 and top-8 (ba777cc) timed at 869.6 ps:
+       276 slice cells (0.90%) and 149 top cells (0.49%) on failing paths
+     - routed, timing only
+     - -20.6 (top, flat), -23.3 (slice)
+     - -1,206.6 (top, flat)
+     - +7.1 (FF, flat)
+     - not run
+     - not run
+     - not measured
+     - 30,734 (slice), 30,143 (top)
+     - not measured
+     - trial-1150mhz.rst
    * - release-1.0
      - both levels and both revisions, ``make signoff`` on 31ad24d from an
        empty build folder in a fresh clone: 20 of 20 steps passed;
@@ -396,5 +423,18 @@ specification's) and, after the slash, the placed or routed one.
      - 0 (sign-off DRC)
      - 4,291 (top)
      - 30,143 (top), 30,734 (slice)
-     - , / 76.4
+     - not measured / 76.4
      - release-1.0.rst
+
+Records of measurements and probes on the databases above, with no run of
+the flow of their own:
+
+- synthesis-size.rst: the first synthesis of the full-size RTL at 8 and 6
+  lanes, which set ``LANES`` to 6.
+- shift-crossings.rst: the chain passages between ``clk`` and ``ring_clk`` in
+  ``shift`` (finding F1), on slice-6 and top-3, and at SS and FF on the
+  release databases.
+- slice-ff-view.rst: the slice's FF timing view of slice-6, read against
+  flat timing.
+- size-by-unit.rst: placed cells by unit on slice-6 and top-3, and on the
+  release databases.

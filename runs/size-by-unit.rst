@@ -173,3 +173,52 @@ the top's ("holds lmu_slice, not lmu_top"). The copy was deleted after the
 run. slice-7 (29,882 cells) is not under a top and was not counted. The 8-lane
 figure in the specification (about 350,000) scales the measured rows and was
 not built.
+
+Release 1.0
+-----------
+
+The count was taken again on the final databases of ``make signoff`` on
+31ad24d (slice-9 written at 02:37 UTC and top-8 at 04:38 UTC on 23
+December 2026), for the specification's tables.
+
+The first run on them failed on 40 cells of the top:
+
+.. code-block:: text
+
+   FAIL no unit for scan_repeater_0_1 (BUFx12f_ASAP7_75t_SL)
+   ...
+   FAIL no unit for scan_repeater_15_3 (BUFx12f_ASAP7_75t_SL)
+   size_by_unit: 40 failures
+
+These are the repeaters that the top's stitch places on each ``scan_in``
+wire every 80 um (top-7 onwards), a name that the script did not know.
+They drive only scan data, so the script now counts them as a row of
+their own, "scan repeaters". The second run passed:
+
+.. code-block:: text
+
+   lmu_top    placed cells 30143
+   attributed: 4965 registers by name, 16831 cells by the one unit they feed, 51 by the nearest of several, 264 by the registers feeding them
+   lmu_slice  placed cells 30734
+   attributed: 3490 registers by name, 20852 cells by the one unit they feed, 1895 by the nearest of several, 432 by the registers feeding them
+   unit: 276015 placed cells = 8 x 30734 + 30143, 24 SRAMs
+   size_by_unit: 0 failures
+
+================================  ===========  ===========
+figure                            first pass   release 1.0
+================================  ===========  ===========
+slice placed cells                29,938       30,734
+top placed cells                  28,122       30,143
+unit placed cells                 267,626      276,015
+slice synthesized logic           26,737       26,669
+top synthesized logic             22,064       22,112
+flow's cells, slice               3,201        4,065
+flow's cells, top                 6,058        8,031
+top clock buffers and loads       922          1,316
+top hold buffers                  2,972        4,061
+================================  ===========  ===========
+
+The top's flow cells grew with the routed ECO's hold and slew buffers, the
+hand-built clock trees and the 40 ``scan_in`` repeaters. The tables by
+unit are in the specification ("Size"). The inverter and hold-buffer
+details of the section above were not counted again.

@@ -147,10 +147,11 @@ placed cells                           30,723          30,734
 utilization, routed                    54.4%           54.4%
 power, workload                        28.1 mW         28.1 mW
 static IR drop                         0.49%           0.49%
-clock skew / insertion at SS           ,               48 ps / 226 ps
+clock skew / insertion at SS           not measured    48 ps / 226 ps
 =====================================  ==============  ==============
 
 The 10 ps hold margin wanted inside the slice is met. The databases and
-reports of slice-9 were lost with the machine that built them, so its
-worst-path excerpts are not given here; ``scripts/worst_paths.py`` writes
-them from the next run's sign-off reports.
+reports of this slice-9 were lost with the machine that built them. ``make
+signoff`` on ba777cc rebuilt slice-9 with the same figures, and its worst
+paths at SS and FF in both modes are in runs/paths/ (``lmu_slice_func.txt``
+and ``lmu_slice_shift.txt``, written by ``scripts/worst_paths.py``).

@@ -154,7 +154,7 @@ What failed, item by item:
    record: top-3's figures (setup -80.5 ps, hold -18.7 ps, cell area 4,159.5 um2,
        160 excepted endpoints) and no power_mw in runs/signoff.csv
 
-So every class of the closure plan that sign-off judges passed on top-6 except
+So every class of top-3's misses that sign-off judges passed on top-6 except
 three small misses: one setup endpoint by 10.4 ps, two clock pins by
 0.2 ps of slew at TT and 8 data pins over the slew limit. Hold passed at
 every corner (+13.1 ps at FF), the output budgets, port skew (18.8 ps, limit
@@ -225,7 +225,7 @@ views) inside ``make signoff`` on ba777cc, in about 2,500 s:
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
-   figures: bench_lane_products_per_cycle=4 bench_result_latency_cycles=16 synth_cells=22114 die_area_um2=1.3153e+05 core_area_um2=1.2991e+05 cell_area_um2=4291.4 wire_length_um=4.2821e+05 power_mw=24
+   figures: bench_lane_products_per_cycle=4 bench_result_latency_cycles=16 synth_cells=22114 die_area_um2=1.3153e+05 core_area_um2=1.2991e+05 cell_area_um2=4291.4 wire_length_um=4.2821e+05 power_mw=246.91 ...
    SIGNOFF PASS lmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Setup +21.8 ps at SS (``u_reset_sync.released_reg`` into the sequencer's
