@@ -100,7 +100,8 @@ testbench are named ``lmu_tb`` with their ``+test`` argument.
        judged by our own count against 230,000 placed cells.
      - The cell count at the first synthesis and at each routed run, in the
        run records and the README: 267,626 placed cells for slice-6 and
-       top-3 (``scripts/measure.tcl``), 16% over 230,000.
+       top-3, 16% over 230,000, and 276,015 for slice-9 and top-8 of
+       release 1.0, 20% over (``scripts/measure.tcl``).
    * - S1
      - A ring reset returns the crossing word to its defaults while the core
        still sees the old request for two cycles, so the core can load a mix
@@ -193,9 +194,11 @@ scripts, run records, pictures and the pending list) found cases F1 to F3.
      - A tree built from the floorplan (``flow/top_clock_tree.tcl``): an
        entry buffer and trunk from the north pin to the spine centre, a
        symmetric spine to one tap per column driving the north and the
-       south slice pin through equal wires, on a double-width,
-       double-spacing rule, and the top's roots delayed to the slices'
-       internal insertion. ``ring_clk`` is built the same way.
+       south slice pin through equal wires, on a double-spacing rule,
+       and the top's roots delayed to the slices' internal insertion.
+       ``ring_clk`` is built the same way. The router keeps the trunk on M4
+       and M5, since it gives a layer range only to all clock nets
+       together, so the plan's upper-layer trunk is not met.
      - runs/top-clock-tree.rst, on top-3's placement: slice pins 0.8 ps
        apart, flat spread 41.6 ps, ring_clk slew 51 ps at TT. Routed,
        on top-6 (``scripts/flat_sta.tcl``, SS): flat skew 53.4 ps over

@@ -53,3 +53,15 @@ by a one-period ``set_max_delay`` and timed with ideal clocks here, as on
 top-3. At 869.6 ps the ``act_valid`` path loses about 24 ps of its budget
 (60% of the 39.4 ps), which the routed trial of revision 1's top measures
 (runs/trial-1150mhz.rst).
+
+Activation input registers
+--------------------------
+
+The region holds the sequencer and the two ready registers only. The
+activation input registers (column 0's ``beat_*_in`` registers, 35 of them)
+are fed straight from the west pins, and the placer puts them there without
+a region: on top-8 of release 1.0 (``make signoff`` on 31ad24d) they lie
+between x = 1.2 and 42.2 um, and the sequencer's 37 registers between 7.5
+and 15.7 um. Sign-off's worst setup path of top-8 is not on these
+registers (+21.8 ps, the reset synchroniser into the sequencer's credit
+input), so no region was added for them.
