@@ -79,6 +79,39 @@ top chains, the floorplan and scan check and the measurements passed, and
 each one's bad input failed as it should. ``make handoff`` wrote the views
 of both revisions into ``build/handoff``.
 
+Scan chains
+-----------
+
+The top's 16 chains in this build (``build/lmu_top/reports/scan_chains.txt``
+of the top's stitch). Each runs from ``scan_in[k]`` through chain ``k mod 2``
+of slice ``k / 2`` (1,740 elements for chain 0 and 1,743 for chain 1, two of
+them lockup latches) and then through the top's own share to an ungated end
+flop at the north pins. Length counts flip-flops and latches.
+
+=====  ======  ==============  =======  ========
+chain  slice   slice chain     length   latches
+=====  ======  ==============  =======  ========
+0      0       0               2,053    0
+1      0       1               2,053    4
+2      1       0               2,053    0
+3      1       1               2,052    2
+4      2       0               2,052    0
+5      2       1               2,052    2
+6      3       0               2,052    0
+7      3       1               2,052    2
+8      4       0               2,052    0
+9      4       1               2,052    2
+10     5       0               2,052    0
+11     5       1               2,052    2
+12     6       0               2,052    0
+13     6       1               2,052    2
+14     7       0               2,052    0
+15     7       1               2,052    2
+=====  ======  ==============  =======  ========
+
+The chains differ by at most one element. Scan shift passed all 16 on the
+final netlist (``make scan-shift``), and both slice chains in the slice.
+
 Release bars
 ------------
 

@@ -388,6 +388,11 @@ round 2: 6 LVT swaps      +20.8      +10.1      +248.2 / +12.9 ps       164 (0.5
 Setup and hold are the round reports' figures; the ``scan_in[0]`` columns
 are sign-off's (func, SS setup and FF hold).
 
+The rounds of the release build, with TNS at SS and FF and the changes
+split into added, resized and moved, are in the record "Release 1.0:
+``make signoff`` from an empty build folder" ("Revision 2 rounds in this
+build").
+
 Sign-off of revision 2 on round 2 (``signoff run signoff/lmu_slice_r2.toml
 -j 4 --record``): **SIGNOFF PASS lmu_slice_r2** (29 passed; antenna,
 rebuilt, levels, faults and record not applicable, the record being

@@ -26,6 +26,11 @@ top-8       round 1: 28 swaps      +15.2 ps      +7.1 ps     28 (0.09%)         
 The counts are against revision 1's standard cells (29,940 in top-6,
 30,035 in top-7, 30,143 in top-8); setup and hold are the round reports' own figures.
 
+The rounds of the release build, with TNS at SS and FF and the changes
+split into added, resized and moved, are in the record "Release 1.0:
+``make signoff`` from an empty build folder" ("Revision 2 rounds in this
+build").
+
 On top-6 the failing endpoints at 869.5 ps were ``scan_in[8]`` and
 ``scan_in[9]`` into ``u_slice_4`` (-28.3 and -5.6 ps), the finalizers' carry
 and sum trees (-20.8 ps and less, 12 to 21 cells), the sequencer's credit
