@@ -267,5 +267,15 @@ Not run
 -------
 
 Functional patterns through the scan chains (capture), and any fault
-coverage figure, are not run. The unit benches that were used while writing
+coverage figure, are not run.
+
+Sign-off's DRC reads a draw of windows in each run: 36 of the slice's 121
+and 275 of the top's 1,372. On the release databases we ran it again with
+other seeds (``--only drc --seed N``). The slice was read in four draws,
+73 distinct windows, and the top in five, 664 distinct windows, all
+without a violation. The other 48 windows of the slice and 708 of the top
+were not read by the deck. The slice's router ended with no marker. 132 of
+the top router's 134 markers lie in windows that the deck read without a
+violation, and two lie in windows that it did not read (runs
+top-route.rst, "The router's markers against sign-off's deck"). The unit benches that were used while writing
 the RTL are not part of the repository.

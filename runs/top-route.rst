@@ -210,7 +210,7 @@ stage                    setup, SS           hold
 =======================  ==================  ==================
 clock tree               +6.1 ps             +10.0 ps
 global route             -12.6 ps            +14.3 ps
-detailed route           0 violations, 3,542 s
+detailed route           0 violations        3,542 s
 routed, extracted        -8.4 ps (1 path)    +6.3 ps (FF)
 =======================  ==================  ==================
 
@@ -328,7 +328,7 @@ stage                    setup, SS           hold
 =======================  ==================  ==================
 clock tree               +14.3 ps            +10.0 ps
 global route             +6.4 ps             +15.0 ps
-detailed route           0 violations, 1,645 s
+detailed route           0 violations        1,645 s
 routed, extracted        +5.2 ps             +6.6 ps (FF)
 ECO (one pass)           -2.7 ps (2 paths)   +9.5 ps (FF)
 =======================  ==================  ==================
@@ -418,3 +418,38 @@ The clock trees of top-8 (flow/top_clock_picture.tcl): clock nets only,
 the hand-built trunk, spine and tap buffers of ``clk`` highlighted in one
 colour and those of ``ring_clk`` in another, the tree builder's buffers and
 nets in the spine below them.
+
+The router's markers against sign-off's deck
+--------------------------------------------
+
+Sign-off's DRC reads the top in windows of about 9.85 x 9.73 um, a grid of
+49 by 28, and each run draws 275 of the 1,372, mostly in the spine where
+the top's own cells are. On the release databases (``make signoff`` on
+31ad24d, top-8) we ran ``signoff run signoff/lmu_top.toml --only drc
+--seed N`` for seeds 2 to 5 beside the draw of the release run itself.
+Every draw passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3460 s
+           note: the deck ran on 275 of the die's 1372 windows; --seed draws others
+
+The five draws read 664 distinct windows. We placed each of the router's
+134 markers of the second ECO pass (``build/lmu_top/reports/eco_drc.rpt``)
+in that grid, taking each drawn window's place from the median of its
+cell shapes. 132 markers lie in 54 windows that the deck read without a
+violation. Two lie in windows that no draw read, and were not checked by
+the deck:
+
+.. code-block:: text
+
+   Metal Spacing          M2  at (120.60, 138.38) um
+   Lef58CutSpacingTable   V3  at (90.73, 116.34) um
+
+The markers are the router's own reading of the kept non-default clock
+wires and of its new vias, and the deck finds no rule broken where it
+looked. The two unread windows, and the 708 windows that no draw reached,
+stay unchecked by DRC. Sign-off's LVS traces the metal and vias of the
+whole top to the cells' pins (the slices by their pins) and found 0 shorts
+and 0 of 31,545 nets open, so none of the router's 33 short markers joins
+two nets.

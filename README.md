@@ -68,10 +68,12 @@ The RTL is frozen at commit eef8f96 (doc/spec.rst, "RTL freeze").
 
 Open: nothing stands in signoff/pending. Known weaknesses are listed in
 doc/verification.rst ("Not run") and in the run records. The weightiest:
-sign-off's DRC deck reads a draw of 275 of the top's 1,372 windows, and the
-top's detailed router ended its last ECO pass with 134 markers of its own
-(runs/top-route.rst); every power and IR figure rests on the SRAM's typical
-view and is an estimate.
+sign-off's DRC deck reads a draw of windows in each run. Five draws on
+the top read 664 of its 1,372 windows, and four on the slice 73 of 121, all
+clean. 132 of the 134 markers that the top's detailed router left in its
+last ECO pass lie in windows the deck read, and two lie in windows no draw
+reached (runs/top-route.rst). Every power and IR figure rests on the
+SRAM's typical view and is an estimate.
 
 ## Targets
 
