@@ -425,6 +425,19 @@ specification's) and, after the slash, the placed or routed one.
      - 30,143 (top), 30,734 (slice)
      - not measured / 76.4
      - release-1.0.rst
+   * - release-1.0, repeat
+     - ``make signoff`` on 3716de9 in a fresh clone, empty build folder:
+       20 of 20 steps passed, the same verdicts and figures as on 31ad24d
+     - GDS
+     - +21.8 (top, sign-off); +15.2 (top r2)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 4,291 (top)
+     - 30,143 (top), 30,734 (slice)
+     - not measured / 76.4
+     - release-1.0.rst
 
 Records of measurements and probes on the databases above, with no run of
 the flow of their own:

@@ -152,3 +152,26 @@ Counts are cumulative and the shares are of revision 1's standard cells
 869.5 ps over 24 slice endpoints and 11 top endpoints. No round removed an
 instance. The slice's round 2 keeps round 1's WNS, since its six LVT swaps
 serve flat timing under the top (runs/revision2-slice.rst).
+
+Repeat on 3716de9
+-----------------
+
+``make signoff`` ran again in a fresh clone of 3716de9 with an empty
+build folder, from 07:47:49 to 11:05:41 UTC on 2026-12-23 (198 minutes,
+beside the DRC draws of the record "Top level to GDS"). Against 31ad24d that
+commit changes documents, records, report scripts, the flat timing's
+lockup report and the form of revision 2's change-share goal, and no
+build stage. All 20 steps passed with the same verdicts and figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS lmu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lmu_slice_r2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.020758 hold_slack_ns=0.010113 ... changed_cells_pct=0.53361
+   SIGNOFF PASS lmu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lmu_top_r2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   figures: ... setup_slack_ns=0.015169 hold_slack_ns=0.007137 ... changed_cells_pct=0.092891
+   flat_sta: 0 of 10 checks failed    (revision 1 and revision 2)
+
+The rebuilt databases equal the first run's in every sign-off figure, so
+the flow repeats exactly with its pinned thread counts.

@@ -26,7 +26,9 @@ on 2026-12-23 (213 minutes), and passed all 20 of its steps
 (runs/release-1.0.rst). Later commits change documents, run records, the
 report scripts `scripts/pin_map.tcl` and `scripts/size_by_unit.tcl`, which no
 build stage reads, and the form of revision 2's change-share goal in
-signoff/. Both revisions are signed off at both levels:
+signoff/. `make signoff` ran again in the same way on 3716de9, from 07:47
+to 11:05 UTC (198 minutes), and gave the same 20 passes, verdicts and
+figures. Both revisions are signed off at both levels:
 
 | level | revision 1 (909 ps, 1.10 GHz) | revision 2 (869.5 ps, 1.15 GHz) |
 |---|---|---|
