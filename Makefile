@@ -182,6 +182,9 @@ $(SLICE_BUILD)/$(SLICE).png: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/hash/pictur
 
 # Revision 2, the timing ECO at 1.15 GHz
 -include flow/revision2.mk
+
+# Revision 3, the metal-only functional change on revision 2's top
+-include flow/revision3.mk
 -include flow/handoff.mk
 
 # Pictures of both routed levels with the spare cells highlighted by region

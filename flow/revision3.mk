@@ -1,0 +1,176 @@
+# Revision 3, a metal-only functional change on revision 2's routed top
+
+# Sources. rtl/, model/ and tb/ stay as revisions 1 and 2 built them.
+# Revision 3's copies are laid under build/revision3 and patched there by
+# eco/revision3/*.patch; a patch that no longer applies stops make. The
+# stamp follows the content of the sources and the patches.
+R3_SOURCES := build/revision3
+R3_PATCHES := $(wildcard eco/revision3/*.patch)
+R3_SOURCE_FILES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.sv) model/lmu_model.py
+
+.PHONY: revision3-sources
+revision3-sources: $(R3_SOURCES)/patched
+
+$(R3_SOURCES)/hash/sources.sha: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $(R3_SOURCE_FILES) $(R3_PATCHES) | sha256sum | cut -c1-64); \
+	  [ "$$sum" = "$$(cat $@ 2>/dev/null)" ] || echo "$$sum" > $@
+
+$(R3_SOURCES)/patched: $(R3_SOURCES)/hash/sources.sha
+	@rm -rf $(R3_SOURCES)/rtl $(R3_SOURCES)/tb $(R3_SOURCES)/model $@
+	@mkdir -p $(R3_SOURCES)
+	cp -r rtl tb model $(R3_SOURCES)/
+	@for patch in $(R3_PATCHES); do \
+	  echo "revision 3: $$patch"; \
+	  patch -d $(R3_SOURCES) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Revision 3's cases, written by the patched model. The committed cases in
+# tests/cases hold the results of revisions 1 and 2.
+R3_CASES := tests/cases/revision3
+
+.PHONY: revision3-cases revision3-model
+revision3-cases: $(R3_SOURCES)/patched
+	python3 $(R3_SOURCES)/model/lmu_model.py generate --out $(R3_CASES)
+	python3 $(R3_SOURCES)/model/lmu_model.py check $(R3_CASES)/*.hex
+
+# The patched model's self-test, and the committed cases recomputed by it
+revision3-model: $(R3_SOURCES)/patched
+	python3 $(R3_SOURCES)/model/lmu_model.py --self-test
+	python3 $(R3_SOURCES)/model/lmu_model.py check $(R3_CASES)/*.hex
+
+# Revision 3's own bench checks (scripts/revision3_bench.py). Each revision's
+# bench must fail on the other revision's RTL, and every mutant of the lines
+# that the RTL patch adds must be caught. Each bad input must be rejected:
+# revision 2's bench on its own RTL, and a mutant that changes nothing.
+.PHONY: revision3-cross-check revision3-cross-check-bad revision3-mutants revision3-mutants-bad
+
+revision3-cross-check: $(R3_SOURCES)/patched
+	python3 scripts/revision3_bench.py cross-check
+
+revision3-cross-check-bad: $(R3_SOURCES)/patched
+	@mkdir -p build/revision3_bench
+	@python3 scripts/revision3_bench.py cross-check --revision3-rtl rtl --out build/revision3_bench/cross_check_bad \
+	  | tee build/revision3_bench/cross_check_bad.log; \
+	  if grep -q '^FAIL revision3-cross-check: every run passed for the revision 2 bench on rtl$$' \
+	       build/revision3_bench/cross_check_bad.log; then \
+	    echo "PASS revision3-cross-check-bad: revision 2's bench on its own RTL was rejected"; \
+	  else \
+	    echo "FAIL revision3-cross-check-bad: revision 2's bench on its own RTL was not rejected"; exit 1; \
+	  fi
+
+revision3-mutants: $(R3_SOURCES)/patched
+	python3 scripts/revision3_bench.py mutants
+
+revision3-mutants-bad: $(R3_SOURCES)/patched
+	@mkdir -p build/revision3_bench
+	@python3 scripts/revision3_bench.py mutants --list tests/cases/revision3_mutants_noop.txt \
+	  --out build/revision3_bench/mutants_bad | tee build/revision3_bench/mutants_bad.log; \
+	  if grep -q '^FAIL revision3-mutants: mutants 1 not as listed' build/revision3_bench/mutants_bad.log; then \
+	    echo "PASS revision3-mutants-bad: the mutant that changes nothing survived and was reported"; \
+	  else \
+	    echo "FAIL revision3-mutants-bad: the mutant that changes nothing was not reported"; exit 1; \
+	  fi
+
+# Four-state check on revision 3's copies, and its self-test
+.PHONY: revision3-xcheck revision3-xcheck-bad
+
+revision3-xcheck: $(R3_SOURCES)/patched
+	scripts/xcheck.sh --revision3
+
+revision3-xcheck-bad: $(R3_SOURCES)/patched
+	scripts/xcheck.sh --revision3 --broken
+
+# The top's metal-only change
+# Revision 2's final top with its fill is the start. The patch takes spare
+# cells by query (flow/revision3_eco.tcl), a scratch session routes only
+# the changed nets with every other wire held (flow/revision3_route.py),
+# and the routes are spliced back (flow/revision3_splice.py).
+R3_TOP_BUILD ?= build/$(TOP)_r3
+R3_THREADS ?= 8
+R3_TOP_SDC := $(R3_TOP_BUILD)/constraints/$(TOP).func.sdc
+R3_ROUTE_LEFS = $(filter %.lef,$(KIT_LEFS)) $(TOP_SLICE_LEF)
+
+.PHONY: top-r3 top-r3-synth top-r3-times top-r3-clean
+top-r3: $(R3_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/reports/revision3_probe_final.txt
+top-r3-synth: $(R3_TOP_BUILD)/synth.v
+
+top-r3-times:
+	@for stage in synth probe_revision2 eco route splice final gds probe_final; do \
+	  [ -f $(R3_TOP_BUILD)/logs/$$stage.time ] && printf '%-16s %s\n' $$stage "$$(cat $(R3_TOP_BUILD)/logs/$$stage.time)"; \
+	done; true
+
+top-r3-clean:
+	rm -rf $(R3_TOP_BUILD)
+
+r3_top_inputs_synth := flow/platform.tcl flow/synth.tcl flow/rtl_files.tcl flow/top_blackbox.tcl $(R3_SOURCES)/hash/sources.sha
+r3_top_inputs_probe := $(TOP_COMMON) scripts/revision3_probe.tcl $(R2_TOP_SLICE_LIBS)
+r3_top_inputs_eco := flow/platform.tcl flow/common.tcl flow/revision3_eco.tcl
+r3_top_inputs_route := flow/revision3_route.py
+r3_top_inputs_splice := flow/revision3_splice.py
+r3_top_inputs_final := $(TOP_COMMON) flow/routing.tcl flow/revision3_final.tcl $(R2_TOP_SLICE_LIB)
+r3_top_inputs_gds := flow/platform.tcl flow/stream.py $(R2_SLICE_BUILD)/final.gds
+
+$(R3_TOP_BUILD)/hash/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sum=$$( { sha256sum $(r3_top_inputs_$*); echo "$(TOP_TOOLS) $(R3_THREADS)"; } | sha256sum | cut -c1-64); \
+	  [ "$$sum" = "$$(cat $@ 2>/dev/null)" ] || echo "$$sum" > $@
+
+r3_top_environment = DESIGN=$(TOP) BUILD_DIR=$(R3_TOP_BUILD) THREADS=$(R3_THREADS) ECO_SDC_FUNC=$(R3_TOP_SDC) \
+	TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(R2_TOP_SLICE_LIB)
+
+define r3_top_run
+	@mkdir -p $(R3_TOP_BUILD)/logs
+	@echo "top revision 3: $(1)"
+	@start=$$(date +%s); \
+	  { $(r3_top_environment) $(2); } > $(R3_TOP_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(R3_TOP_BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$$(( $$(date +%s) - start )) s" > $(R3_TOP_BUILD)/logs/$(1).time
+endef
+
+r3_top_openroad = $(call r3_top_run,$(1),$(3) $(OPENROAD) -no_init -no_splash -exit -threads $(R3_THREADS) $(2))
+
+# Synthesis of the patched RTL, which equivalence proves the ECO against
+$(R3_TOP_BUILD)/synth.v: $(R3_SOURCES)/patched $(R3_TOP_BUILD)/hash/synth.sha
+	$(call r3_top_run,synth,RTL_FILES="--blackboxed-module $(SLICE) $$($(TCLSH) flow/rtl_files.tcl $(TOP) $(R3_SOURCES)/rtl)" \
+	  $(YOSYS) -c flow/synth.tcl && $(TCLSH) flow/top_blackbox.tcl $(R3_TOP_BUILD)/synth.v $(SLICE))
+
+# Revision 2's final top, its parasitics and its func SDC at 869.5 ps
+$(R3_TOP_BUILD)/revision2.odb: $(R2_TOP_BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R3_TOP_BUILD)/revision2.spef: $(R2_TOP_BUILD)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(R3_TOP_SDC): $(R2_TOP_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The tapped nets read on revision 2 before any spare is chosen
+$(R3_TOP_BUILD)/reports/revision3_probe_revision2.txt: $(R3_TOP_BUILD)/revision2.odb $(R3_TOP_BUILD)/revision2.spef \
+  $(R3_TOP_SDC) $(R3_TOP_BUILD)/hash/probe.sha
+	$(call r3_top_openroad,probe_revision2,scripts/revision3_probe.tcl,PROBE_STAGE=revision2)
+
+$(R3_TOP_BUILD)/edit.odb: $(R3_TOP_BUILD)/reports/revision3_probe_revision2.txt $(R3_TOP_BUILD)/hash/eco.sha
+	$(call r3_top_openroad,eco,flow/revision3_eco.tcl)
+
+$(R3_TOP_BUILD)/scratch.odb: $(R3_TOP_BUILD)/edit.odb $(R3_TOP_BUILD)/hash/route.sha
+	$(call r3_top_run,route,ROUTE_LEFS="$(R3_ROUTE_LEFS)" $(OPENROAD) -python -no_init -no_splash -exit flow/revision3_route.py)
+
+$(R3_TOP_BUILD)/eco.odb: $(R3_TOP_BUILD)/scratch.odb $(R3_TOP_BUILD)/hash/splice.sha
+	$(call r3_top_run,splice,$(OPENROAD) -python -no_init -no_splash -exit flow/revision3_splice.py)
+
+# Final database and views; fails on a router marker or an antenna
+$(R3_TOP_BUILD)/final.odb: $(R3_TOP_BUILD)/eco.odb $(R3_TOP_BUILD)/hash/final.sha
+	$(call r3_top_openroad,final,flow/revision3_final.tcl)
+
+$(R3_TOP_BUILD)/final.gds: $(R3_TOP_BUILD)/final.odb $(R3_TOP_BUILD)/hash/gds.sha
+	$(call r3_top_run,gds,$(KLAYOUT) -zz -rd top=$(TOP) -rd def_file=$(R3_TOP_BUILD)/final.def \
+	  -rd lefs="$(KIT_LEFS) $(TOP_SLICE_LEF)" -rd gds="$(KIT_GDS) $(R2_SLICE_BUILD)/final.gds" -rd empty="fakeram_.*" \
+	  -rd out=$@ -r flow/stream.py)
+
+$(R3_TOP_BUILD)/reports/revision3_probe_final.txt: $(R3_TOP_BUILD)/final.odb $(R3_TOP_SDC) $(R3_TOP_BUILD)/hash/probe.sha
+	$(call r3_top_openroad,probe_final,scripts/revision3_probe.tcl,PROBE_STAGE=final)

@@ -1,0 +1,80 @@
+# Revision 3: routes only the nets that the patch changed. In a scratch
+# session read from the patched DEF, every other net becomes special with
+# its wires as special wires, which the router treats as fixed shapes, so
+# it can neither rip nor move them. The routed nets are spliced back into
+# the patched database by flow/revision3_splice.py.
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build_dir = os.environ["BUILD_DIR"]
+report_dir = os.path.join(build_dir, "reports")
+threads = int(os.environ["THREADS"])
+lefs = os.environ["ROUTE_LEFS"].split()
+
+tech = Tech()
+for lef in lefs:
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(os.path.join(build_dir, "edit.def"))
+block = design.getBlock()
+
+with open(os.path.join(build_dir, "changed_nets.txt")) as handle:
+    changed = set(line.strip() for line in handle if line.strip())
+missing = [name for name in changed if block.findNet(name) is None]
+if missing:
+    sys.exit(f"revision3_route: changed nets not in the DEF: {missing}")
+
+# Held nets
+held = 0
+shapes = 0
+for net in block.getNets():
+    if net.getName() in changed or net.isSpecial():
+        continue
+    wire = net.getWire()
+    net.setSpecial()
+    held += 1
+    if wire is None:
+        continue
+    swire = odb.dbSWire.create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox.create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
+                                  shape.yMax(), "NONE")
+            shapes += 1
+    odb.dbWire.destroy(wire)
+print(f"revision3_route: {held} nets held as special with {shapes} shapes, {len(changed)} nets to route")
+
+
+def tcl(command):
+    print(f"revision3_route: {command}")
+    design.evalTclString(command)
+
+
+# Routing of the changed nets, on the layers of the routed ECO
+tcl(f"set_thread_count {threads}")
+tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
+tcl("set_global_routing_layer_adjustment M2-M7 0.25")
+tcl(f"global_route -congestion_report_file {report_dir}/revision3_congestion.rpt -verbose")
+tcl(f"detailed_route -output_drc {report_dir}/revision3_route_drc.rpt -droute_end_iter 64 -verbose 1")
+
+routed = 0
+for name in sorted(changed):
+    net = block.findNet(name)
+    if net.getWire() is not None:
+        routed += 1
+print(f"revision3_route: {routed} of {len(changed)} changed nets have wires")
+design.writeDb(os.path.join(build_dir, "scratch.odb"))

@@ -1,0 +1,130 @@
+# Revision 3: copies the wires of the changed nets from the scratch route
+# into the patched database, entry by entry, with layers, vias and pins
+# found again by name. Every other wire stays as revision 2 left it.
+
+import os
+import sys
+
+import odb
+
+build_dir = os.environ["BUILD_DIR"]
+
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, os.path.join(build_dir, "edit.odb"))
+source_db = odb.dbDatabase.create()
+odb.read_db(source_db, os.path.join(build_dir, "scratch.odb"))
+target = target_db.getChip().getBlock()
+source = source_db.getChip().getBlock()
+tech = target_db.getTech()
+
+with open(os.path.join(build_dir, "changed_nets.txt")) as handle:
+    changed = sorted(line.strip() for line in handle if line.strip())
+
+
+def target_via(via):
+    found = target.findVia(via.getName())
+    if found is None:
+        found = odb.dbVia.copy(target, via)
+    return found
+
+
+def target_iterm(iterm):
+    inst = target.findInst(iterm.getInst().getName())
+    return inst.findITerm(iterm.getMTerm().getName())
+
+
+def copy_wire(source_net, target_net):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source_net.getWire())
+    if target_net.getWire() is not None:
+        sys.exit(f"revision3_splice: {target_net.getName()} already has a wire")
+    wire = odb.dbWire.create(target_net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    entries = 0
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        entries += 1
+        layer = decoder.getLayer()
+        target_layer = tech.findLayer(layer.getName()) if layer is not None else None
+        if opcode == odb.dbWireDecoder.PATH:
+            encoder.newPath(target_layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.SHORT:
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], target_layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], target_layer,
+                                       decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            last = (x, y)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            last = (x, y)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
+        elif opcode == odb.dbWireDecoder.VIA:
+            junctions[decoder.getJunctionId()] = encoder.addVia(target_via(decoder.getVia()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            # The decoder's rectangle is read through the wire's shape of
+            # this entry, relative to the last point, as the encoder wants
+            shape = odb.dbShape()
+            source_net.getWire().getShape(decoder.getJunctionId(), shape)
+            encoder.addRect(shape.xMin() - last[0], shape.yMin() - last[1], shape.xMax() - last[0],
+                            shape.yMax() - last[1])
+        elif opcode == odb.dbWireDecoder.ITERM:
+            encoder.addITerm(target_iterm(decoder.getITerm()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
+        else:
+            sys.exit(f"revision3_splice: {source_net.getName()}: entry {opcode} is not handled")
+    encoder.end()
+    return entries
+
+
+def shapes_of(net):
+    boxes = []
+    wire = net.getWire()
+    if wire is None:
+        return boxes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            name = (shape.getTechVia() or shape.getVia()).getName() if shape.isVia() else shape.getTechLayer().getName()
+            boxes.append((name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return sorted(boxes)
+
+
+copied = 0
+lines = []
+for name in changed:
+    source_net = source.findNet(name)
+    target_net = target.findNet(name)
+    if source_net is None or target_net is None:
+        sys.exit(f"revision3_splice: net {name} missing in one database")
+    if source_net.getWire() is None:
+        pins = len(target_net.getITerms()) + len(target_net.getBTerms())
+        if pins > 1:
+            sys.exit(f"revision3_splice: {name} has {pins} pins and no wire")
+        lines.append(f"{name}: {pins} pin, no wire")
+        continue
+    entries = copy_wire(source_net, target_net)
+    if shapes_of(source_net) != shapes_of(target_net):
+        sys.exit(f"revision3_splice: {name}: the copied shapes differ from the scratch route")
+    copied += 1
+    lines.append(f"{name}: {entries} entries, {len(shapes_of(target_net))} shapes")
+
+print("\n".join(f"revision3_splice: {line}" for line in lines))
+print(f"revision3_splice: {copied} wires copied of {len(changed)} changed nets")
+odb.write_db(target_db, os.path.join(build_dir, "eco.odb"))
