@@ -64,10 +64,12 @@ def tcl(command):
     design.evalTclString(command)
 
 
-# Routing of the changed nets, on the layers of the routed ECO
+# Routing of the changed nets on M2 to M4 only, so that the masks of M5 and
+# above and of their vias stay revision 2's. The nets are short: the spares
+# lie within 20 um of the cells they join.
 tcl(f"set_thread_count {threads}")
-tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
-tcl("set_global_routing_layer_adjustment M2-M7 0.25")
+tcl("set_routing_layers -signal M2-M4 -clock M4-M4")
+tcl("set_global_routing_layer_adjustment M2-M4 0.25")
 tcl(f"global_route -congestion_report_file {report_dir}/revision3_congestion.rpt -verbose")
 tcl(f"detailed_route -output_drc {report_dir}/revision3_route_drc.rpt -droute_end_iter 64 -verbose 1")
 

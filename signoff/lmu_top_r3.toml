@@ -100,3 +100,16 @@ reason = "each lockup latch holds the shift data for half a cycle where a chain 
 mode = "func"
 # The workload runs the core clock at revision 2's period
 workload = "test=workload,seed=1 +period_ns=0.8695"
+
+# Against revision 2's final top with its fill: the base layers, every
+# cell's place, the clock tree, the pins and the outline stay, and so do
+# the masks that the new wires leave alone (they run on M2 to M4 and reach
+# the cells' pins on M1). The function is revision 3's, so neither logic
+# nor netlist is kept: spares and tie cells take new connections, as do the
+# D pins of result[0] and result[7] in both finalizers and of node 0's
+# output byte bits 0 and 1.
+[frozen]
+start = "$build_dir/revision2.odb"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "M5", "V4", "M6", "V5", "M7", "V6", "M8", "V7", "M9", "V8", "V9"]
+reason = "metal-only functional change of revision 3 on revision 2's final top, with spare cells"
