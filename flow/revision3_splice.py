@@ -33,6 +33,10 @@ def target_iterm(iterm):
     return inst.findITerm(iterm.getMTerm().getName())
 
 
+def rect_of(wire, index):
+    return [wire.getData(index + offset) for offset in range(4)]
+
+
 def copy_wire(source_net, target_net):
     decoder = odb.dbWireDecoder()
     decoder.begin(source_net.getWire())
@@ -73,12 +77,9 @@ def copy_wire(source_net, target_net):
         elif opcode == odb.dbWireDecoder.VIA:
             junctions[decoder.getJunctionId()] = encoder.addVia(target_via(decoder.getVia()))
         elif opcode == odb.dbWireDecoder.RECT:
-            # The decoder's rectangle is read through the wire's shape of
-            # this entry, relative to the last point, as the encoder wants
-            shape = odb.dbShape()
-            source_net.getWire().getShape(decoder.getJunctionId(), shape)
-            encoder.addRect(shape.xMin() - last[0], shape.yMin() - last[1], shape.xMax() - last[0],
-                            shape.yMax() - last[1])
+            # The decoder's rectangle needs output arguments that Python
+            # cannot pass; its four deltas are the entry and its operands
+            encoder.addRect(*rect_of(source_net.getWire(), decoder.getJunctionId()))
         elif opcode == odb.dbWireDecoder.ITERM:
             encoder.addITerm(target_iterm(decoder.getITerm()))
         elif opcode == odb.dbWireDecoder.BTERM:
@@ -89,21 +90,37 @@ def copy_wire(source_net, target_net):
     return entries
 
 
-def shapes_of(net):
-    boxes = []
+# Every entry of a wire as names and numbers, to compare a copy with its
+# source
+def entries_of(net):
     wire = net.getWire()
-    if wire is None:
-        return boxes
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        item = odb.dbWirePathShape()
-        while paths.getNextShape(item):
-            shape = item.shape
-            name = (shape.getTechVia() or shape.getVia()).getName() if shape.isVia() else shape.getTechLayer().getName()
-            boxes.append((name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return sorted(boxes)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    entries = []
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return entries
+        layer = decoder.getLayer()
+        entry = [opcode, layer.getName() if layer is not None else ""]
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            entry.append(str(decoder.getWireType()))
+        elif opcode == odb.dbWireDecoder.POINT:
+            entry.extend(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            entry.extend(decoder.getPoint_ext())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            entry.append(decoder.getTechVia().getName())
+        elif opcode == odb.dbWireDecoder.VIA:
+            entry.append(decoder.getVia().getName())
+        elif opcode == odb.dbWireDecoder.RECT:
+            entry.extend(rect_of(wire, decoder.getJunctionId()))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            entry.append(decoder.getITerm().getName())
+        elif opcode == odb.dbWireDecoder.BTERM:
+            entry.append(decoder.getBTerm().getName())
+        entries.append(tuple(entry))
 
 
 copied = 0
@@ -120,10 +137,10 @@ for name in changed:
         lines.append(f"{name}: {pins} pin, no wire")
         continue
     entries = copy_wire(source_net, target_net)
-    if shapes_of(source_net) != shapes_of(target_net):
-        sys.exit(f"revision3_splice: {name}: the copied shapes differ from the scratch route")
+    if entries_of(source_net) != entries_of(target_net):
+        sys.exit(f"revision3_splice: {name}: the copy differs from the scratch route")
     copied += 1
-    lines.append(f"{name}: {entries} entries, {len(shapes_of(target_net))} shapes")
+    lines.append(f"{name}: {entries} entries")
 
 print("\n".join(f"revision3_splice: {line}" for line in lines))
 print(f"revision3_splice: {copied} wires copied of {len(changed)} changed nets")
