@@ -216,8 +216,85 @@ With ``-j 4``, the function checks of the top took 571 s without coverage and
 627 s with it, and those of the slice 173 s and 249 s. The coverage check
 itself took 111 s at the top and 190 s at the slice, partly overlapping the
 mutants. Adding coverage therefore lengthens the function group by about
-130 s, and the four-state steps run beside it in about 40 s. CI runs the top
-with ``-j 8``, so its own times will be somewhat shorter.
+130 s, and the four-state steps run beside it in about 40 s. CI now runs
+revision 1 and revision 3 of the top side by side with ``-j 6`` each, and the
+slice after revision 1. With revision 3's steps the whole of ``make test``
+took 497 s (run record "Revision 3 function verification").
+
+Revision 3
+----------
+
+Revision 3 changes the function in two places. A dot product whose total is
+nonzero but whose code comes out at zero or below returns the smallest code
+with the total's sign (0x01 or 0x81) where revisions 1 and 2 return 0x00, and
+register 4 of ring node 0 is REVISION, which reads 3 and ignores writes. An
+exact zero total still gives 0x00. The RTL, the model and the testbench of
+revision 3 are patches in ``eco/revision3``, which ``make revision3-sources``
+applies to copies in ``build/revision3``. Its sign-off configuration,
+``signoff/lmu_top_r3.toml``, reads ``eco/revision3/design.json``, so revisions
+1 and 2 still build and test from the sources as they are.
+
+The patched model writes revision 3's own cases into ``tests/cases/revision3``
+(``make revision3-cases``). They have the same inputs as the cases in
+``tests/cases`` and differ only in the 11 lanes of ``small_results.hex`` whose
+nonzero total underflows. ``make revision3-model`` runs the patched model's
+self-test, which works the specification's example at output scales 118 to 120
+and 255, and recomputes the committed cases, so a model change without new
+cases fails.
+
+The patched testbench reads those cases, expects the new underflow result in
+its own arithmetic and 3 in every read of REVISION, and has two more runs:
+
+=========  ===================================================================
+run        what it checks
+=========  ===================================================================
+underflow  eight dot products at output scales 0, 1, 37 and 255, each twice
+           with the signs swapped; each lane is one of 16 kinds: codes 0, 1
+           and 2 at each scale, codes far below zero, exact zero totals
+           from zero codes, from products below 2^-8 and from terms that
+           cancel in one bin, across beats and across bins, a total of 1 left
+           after cancellation, and saturation at codes 127 and 151, each kind
+           in both finalizers and with both signs
+revision   REVISION read through the end of a ring reset while the core is
+           still in reset, writes to it with data 0x00, 0xFC, 0xFF and 0x03,
+           registers 5 to 7, register 4 of every other node read and
+           written, REVISION right before and after SAT of slices 0, 1 and 7
+           with flags set, and reads inside a core reset and in the first ring
+           cycles after a ring reset, both in mid-traffic
+=========  ===================================================================
+
+In the underflow run the bench also holds its own arithmetic to the codes
+that we worked by hand for each kind, so the bench's model cannot follow a
+mistake in the RTL's. The reads next to SAT and the write frames matter for
+the metal change. If it took REVISION from the ring node's byte multiplexer
+instead of node 0's read data, the value would also show in passing frames,
+in the data of writes to register 4 (bits 1 and 0 set), or in the SAT read
+that follows.
+
+Three checks of our own go with it, each with a bad input that it must
+reject:
+
+* ``make revision3-cross-check`` (``scripts/revision3_bench.py cross-check``)
+  builds revision 2's bench on revision 3's RTL and revision 3's bench on
+  revision 2's RTL with Verilator, and passes only when both fail. A build
+  error or a run without a verdict fails it. ``make
+  revision3-cross-check-bad`` points revision 2's bench at its own RTL,
+  which must be rejected.
+* ``make revision3-mutants`` builds every mutant of the lines that the RTL
+  patch adds (``tests/cases/revision3_mutants.txt``, of the kinds that
+  sign-off draws) into one bench, chosen at run time. Every run must pass
+  with no mutant on, and each mutant must be caught by some run. Sign-off's
+  own draw puts at most one mutant on these lines. ``make
+  revision3-mutants-bad`` runs a mutant that changes nothing, which must be
+  reported.
+* ``scripts/xcheck.sh --revision3`` (``make revision3-xcheck``) runs the
+  four-state check on the patched copies, and ``--revision3 --broken`` is its
+  self-test.
+
+CI runs the patched model, sign-off's function checks of ``lmu_top_r3``
+beside those of revision 1, the cross-check, the mutants of the changed lines
+and both four-state steps. The figures are in the run record "Revision 3
+function verification".
 
 Gate level and scan
 -------------------

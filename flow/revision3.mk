@@ -174,3 +174,83 @@ $(R3_TOP_BUILD)/final.gds: $(R3_TOP_BUILD)/final.odb $(R3_TOP_BUILD)/hash/gds.sh
 
 $(R3_TOP_BUILD)/reports/revision3_probe_final.txt: $(R3_TOP_BUILD)/final.odb $(R3_TOP_SDC) $(R3_TOP_BUILD)/hash/probe.sha
 	$(call r3_top_openroad,probe_final,scripts/revision3_probe.tcl,PROBE_STAGE=final)
+
+# Flat timing of revision 3: its top with revision 2's slices, and the clock
+# tree broken down by level
+.PHONY: flat-sta-r3 flat-sta-levels-r2
+flat-sta-r3:
+	FLAT_TOP_NETLIST=$(R3_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(R3_TOP_BUILD)/final.spef \
+	  FLAT_SLICE_NETLIST=$(R2_SLICE_BUILD)/final.v FLAT_SLICE_SPEF=$(R2_SLICE_BUILD)/final.spef \
+	  FLAT_TOP_REPORTS=$(R3_TOP_BUILD)/reports FLAT_SLICE_REPORTS=$(R3_TOP_BUILD)/reports \
+	  FLAT_TOP_FUNC_SDC=$(R3_TOP_SDC) FLAT_SLICE_FUNC_SDC=$(R2_SLICE_SDC) FLAT_LEVELS=1 \
+	  $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
+
+# Revision 2's clock levels at SS for comparison, written beside revision 3's
+flat-sta-levels-r2:
+	FLAT_TOP_NETLIST=$(R2_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(R2_TOP_BUILD)/final.spef \
+	  FLAT_SLICE_NETLIST=$(R2_SLICE_BUILD)/final.v FLAT_SLICE_SPEF=$(R2_SLICE_BUILD)/final.spef \
+	  FLAT_TOP_REPORTS=$(R3_TOP_BUILD)/reports/revision2_levels FLAT_SLICE_REPORTS=$(R3_TOP_BUILD)/reports/revision2_levels \
+	  FLAT_TOP_FUNC_SDC=$(R2_TOP_SDC) FLAT_SLICE_FUNC_SDC=$(R2_SLICE_SDC) FLAT_LEVELS=1 \
+	  FLAT_SESSIONS="{$(TOP) func SS}" FLAT_JOBS=1 FLAT_THREADS=2 \
+	  $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
+
+# Scan shift through every chain of revision 3's top and revision 2's slice.
+# Neither change restitched a chain, so the first revision's chain lists hold.
+R3_SCAN_SHIFT := build/scan_shift_r3
+.PHONY: scan-shift-r3
+scan-shift-r3:
+	scripts/scan_shift.sh $(TOP) --netlist $(R3_TOP_BUILD)/final.v --macro $(R2_SLICE_BUILD)/final.v --out $(R3_SCAN_SHIFT)
+
+# Floorplan and scan targets, cell counts and spares on revision 3's top.
+# The top's scan.odb is revision 1's, from which the ECOs started. The spares
+# that the patch report names are counted as used; set R3_SPARES_USED empty
+# to hold every spare to its unused state.
+R3_SPARES_USED ?= $(R3_TOP_BUILD)/reports/revision3_patch.txt
+r3_check_floorplan = CHECK_DB=$(R3_TOP_BUILD)/final.odb CHECK_SCAN_DB=$(TOP_BUILD)/scan.odb \
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|INFO|check_floorplan)'
+
+.PHONY: floorplan-check-r3 measure-r3
+floorplan-check-r3:
+	@mkdir -p $(R3_TOP_BUILD)/reports
+	$(r3_check_floorplan) | tee $(R3_TOP_BUILD)/reports/check_floorplan.txt
+
+measure-r3:
+	@mkdir -p $(R3_TOP_BUILD)/reports
+	@status=0; \
+	  CHECK_ROUTED=1 $(r3_check_floorplan) | tee $(R3_TOP_BUILD)/reports/check_floorplan_final.txt || status=1; \
+	  MEASURE_SLICE_DB=$(R2_SLICE_BUILD)/final.odb MEASURE_TOP_DB=$(R3_TOP_BUILD)/final.odb \
+	  MEASURE_SLICE_REPORT=$(R3_TOP_BUILD)/reports/measure_slice.txt MEASURE_TOP_REPORT=$(R3_TOP_BUILD)/reports/measure.txt \
+	  MEASURE_SPARES_USED=$(R3_SPARES_USED) $(OPENROAD) -no_init -no_splash -exit scripts/measure.tcl || status=1; \
+	  exit $$status
+
+# Picture with the change's spares and new nets highlighted
+r3_top_inputs_picture := $(TOP_COMMON) flow/revision3_picture.tcl
+$(R3_TOP_BUILD)/lmu_top_r3.png: $(R3_TOP_BUILD)/final.odb $(R3_TOP_BUILD)/hash/picture.sha
+	$(call r3_top_run,picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -gui flow/revision3_picture.tcl)
+top-r3-picture: $(R3_TOP_BUILD)/lmu_top_r3.png
+.PHONY: top-r3-picture
+
+# Mask list of the metal-only change: revision 2's final top against
+# revision 3's by XOR, layer by layer (scripts/mask_list.py). It fails when
+# a base layer differs. A failed report is kept as mask_list.txt.failed.
+R3_MASK_LIST := $(R3_TOP_BUILD)/reports/mask_list.txt
+MASK_LIST_SCRATCH := build/masklist
+
+.PHONY: mask-list-r3 mask-list-bad
+mask-list-r3: $(R3_MASK_LIST)
+
+$(R3_MASK_LIST): $(R2_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/final.gds scripts/mask_list.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r scripts/mask_list.py -rd before=$(R2_TOP_BUILD)/final.gds -rd after=$(R3_TOP_BUILD)/final.gds \
+	  -rd out=$@ || { mv $@ $@.failed; exit 1; }
+
+# Revision 3 with one logic cell moved by a site must fail on base layers
+mask-list-bad: $(R2_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/final.gds
+	@mkdir -p $(MASK_LIST_SCRATCH)
+	$(KLAYOUT) -zz -r scripts/mask_list_moved.py -rd input=$(R3_TOP_BUILD)/final.gds -rd out=$(MASK_LIST_SCRATCH)/moved.gds
+	@status=0; $(KLAYOUT) -zz -r scripts/mask_list.py -rd before=$(R2_TOP_BUILD)/final.gds \
+	  -rd after=$(MASK_LIST_SCRATCH)/moved.gds -rd out=$(MASK_LIST_SCRATCH)/mask_list_moved.txt > /dev/null || status=$$?; \
+	  grep '^FAIL' $(MASK_LIST_SCRATCH)/mask_list_moved.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL mask-list: base layers differ: [0-9]' $(MASK_LIST_SCRATCH)/mask_list_moved.txt; then \
+	    echo "PASS mask-list-bad: the moved cell was found on base layers (exit $$status)"; \
+	  else echo "FAIL mask-list-bad: the moved cell was not reported (exit $$status)"; exit 1; fi

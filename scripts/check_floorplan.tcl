@@ -112,6 +112,10 @@ foreach net [$block getNets] {
 # of scan.odb beside the placed database, before any repair buffer.
 check utilization {
   set scan_db [file join [file dirname $::env(CHECK_DB)] scan.odb]
+  # An ECO build holds no scan.odb and is measured on its source's
+  if {[info exists ::env(CHECK_SCAN_DB)] && $::env(CHECK_SCAN_DB) ne ""} {
+    set scan_db $::env(CHECK_SCAN_DB)
+  }
   if {![file exists $scan_db]} {
     error "no $scan_db"
   }

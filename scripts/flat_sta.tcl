@@ -17,6 +17,7 @@ set slice_spef [setting FLAT_SLICE_SPEF build/lmu_slice/final.spef]
 set top_reports [setting FLAT_TOP_REPORTS build/lmu_top/reports]
 set slice_reports [setting FLAT_SLICE_REPORTS build/lmu_slice/reports]
 set threads [setting FLAT_THREADS 4]
+set levels [setting FLAT_LEVELS 0]
 
 # Functional constraints: the committed ones, or revision 2's generated copies
 set func_sdc [dict create \
@@ -164,6 +165,13 @@ if {![info exists ::env(FLAT_SESSION)]} {
   file mkdir $top_reports $slice_reports
   set jobs [setting FLAT_JOBS 2]
   set queue [expr {$self_test ? [lrange $sessions 0 0] : $sessions}]
+  set only [setting FLAT_SESSIONS ""]
+  if {$only ne ""} {
+    set queue [lmap session $queue {
+      if {[lrange $session 0 2] ni $only} continue
+      set session
+    }]
+  }
   set chosen $queue
   set running 0
   set statuses [dict create]
@@ -505,6 +513,77 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+proc range_text {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [format "%.1f to %.1f ps, skew %.1f ps" $low $high [expr {$high - $low}]]
+}
+
+# Mean arrival of the edge that reaches the sinks as a rising one
+proc mid_arrival {pin edge} {
+  return [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2.0}]
+}
+
+# Insertion and skew by level: the slice tree from each slice clk pin (taken
+# at the first cell it drives), the top trunk from the clk port to the slice
+# clk pins and to the cells that drive the top's own sinks, and the top's
+# leaf stage from those cells to its sinks
+proc clock_levels {arrivals pin_arrivals own} {
+  global slice_count
+  set relative_all {}
+  for {set index 0} {$index < $slice_count} {incr index} {
+    set pin [dict get $pin_arrivals u_slice_$index]
+    set relative [lmap time [dict values [dict filter $arrivals key u_slice_$index/*]] {expr {$time - $pin}}]
+    lappend relative_all {*}$relative
+    line [format "INFO level-slice      u_slice_%d clk pin to its %d sinks %s" $index [llength $relative] [range_text $relative]]
+  }
+  line "INFO level-slice      every slice, clk pin to its sinks [range_text $relative_all]"
+  line "INFO level-trunk      clk port to the $slice_count slice clk pins [range_text [dict values $pin_arrivals]]"
+
+  set clock [get_clocks clk]
+  set drivers [dict create]
+  set masters [dict create]
+  set leaf {}
+  foreach sink [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $sink]
+    if {![dict exists $own $name]} {
+      continue
+    }
+    set time [dict get $own $name]
+    set net [get_nets -of_objects $sink]
+    set key [get_full_name $net]
+    if {![dict exists $drivers $key]} {
+      set driver ""
+      foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        if {![get_property $pin is_hierarchical]} {
+          set driver [get_cells -of_objects $pin]
+        }
+      }
+      if {$driver eq ""} {
+        error "no driver on the clock net $key"
+      }
+      set master [get_property $driver ref_name]
+      set edge [expr {[string match INV* $master] ? "fall" : "rise"}]
+      set input ""
+      foreach pin [get_pins -of_objects $driver -filter "direction == input"] {
+        if {$clock in [get_property $pin clocks]} {
+          set input $pin
+        }
+      }
+      if {$input eq ""} {
+        error "no clk input on [get_full_name $driver]"
+      }
+      dict set drivers $key [mid_arrival $input $edge]
+      dict incr masters [regsub {_ASAP7.*$} $master ""]
+    }
+    lappend leaf [expr {$time - [dict get $drivers $key]}]
+  }
+  set kinds [join [lmap {master count} [lsort -stride 2 -index 0 $masters] {format "%d %s" $count $master}] ", "]
+  line "INFO level-trunk      clk port to the top's [dict size $drivers] leaf drivers ($kinds) [range_text [dict values $drivers]]"
+  line "INFO level-top        leaf driver to the top's [dict size $own] own sinks [range_text $leaf]"
+  line "INFO level-top        clk port to the top's own sinks [range_text [dict values $own]]"
+}
+
 if {"clocks" in $measures} {
   step clocks {
     set arrivals [sink_arrivals]
@@ -597,6 +676,12 @@ if {"clocks" in $measures} {
         [dict size $own] [mean [dict values $own]] $slice_mean $offset $offset_pin [dict get $plan top_offset]]
     } else {
       line "INFO top-sinks        no flip-flop of the top's own on clk"
+    }
+
+    if {$levels} {
+      step levels {
+        clock_levels $arrivals $pin_arrivals $own
+      }
     }
   }
 }

@@ -126,6 +126,32 @@ proc spare_cluster_masters {with_flop} {
   return [lsort $masters]
 }
 
+# Spares of the top that a metal-only change has taken, read from its patch
+# report (MEASURE_SPARES_USED). Their pins left the tie-low net on purpose, so
+# they are counted as used and checked as connected instead.
+set spares_used [dict create]
+set spares_used_file [setting MEASURE_SPARES_USED ""]
+if {$spares_used_file ne ""} {
+  if {![file readable $spares_used_file]} {
+    result spares-used 0 "could not run: no patch report $spares_used_file"
+    finish
+  }
+  set channel [open $spares_used_file]
+  set stated -1
+  foreach text [split [read $channel] "\n"] {
+    if {[regexp {^\S+\s+\S+\s+(spare_[a-z]+_\d+_\S+)\s+(\S+)\s+\(} $text -> name master]} {
+      dict set spares_used $name $master
+    } elseif {[regexp {^(\d+) spare cells used} $text -> count]} {
+      set stated $count
+    }
+  }
+  close $channel
+  if {$stated != [dict size $spares_used]} {
+    result spares-used 0 "could not run: $spares_used_file names [dict size $spares_used] spare cells but states $stated"
+    finish
+  }
+}
+
 # A spare flip-flop stays within the repair's reach: it joins a chain, and
 # the hold repair buffers the chain's nets, which it refuses to do at a
 # dont_touch load (RSZ-3009). The repair may therefore give it another drive
@@ -142,6 +168,8 @@ proc spare_planned_master {master} {
 
 proc check_spares {block design cells} {
   global spare_regions spare_reach
+  # The patch report names cells of the top
+  set spares_used [expr {$design eq "lmu_top" ? $::spares_used : [dict create]}]
   set units [$block getDbUnitsPerMicron]
   set clusters [dict create]
   set registers [dict create]
@@ -164,8 +192,12 @@ proc check_spares {block design cells} {
   }
 
   set total 0
+  set used_total 0
+  set found_used {}
   foreach {key planned flops pattern} $spare_regions($design) {
     set found 0
+    set members_found 0
+    set used 0
     set flop_count 0
     set faults {}
     set repaired {}
@@ -177,6 +209,7 @@ proc check_spares {block design cells} {
       incr found
       set members [dict get $clusters "$key $index"]
       incr total [llength $members]
+      incr members_found [llength $members]
       set has_flop [expr {[lsearch -glob [lmap inst $members {[$inst getMaster] getName}] SDFH*] >= 0}]
       incr flop_count $has_flop
       set masters [lsort [lmap inst $members {spare_planned_master [[$inst getMaster] getName]}]]
@@ -190,24 +223,47 @@ proc check_spares {block design cells} {
         lappend faults "cluster $index holds $masters"
       }
       foreach inst $members {
-        lappend faults {*}[spare_faults $inst $has_flop]
+        set name [$inst getName]
+        set taken [dict exists $spares_used $name]
+        if {$taken} {
+          incr used
+          lappend found_used $name
+          if {[[$inst getMaster] getName] ne [dict get $spares_used $name]} {
+            lappend faults "$name is [[$inst getMaster] getName], not [dict get $spares_used $name] as the patch states"
+          }
+        }
+        lappend faults {*}[spare_faults $inst $has_flop $taken]
         lappend faults {*}[spare_distance_fault $inst [dict get $registers $key] $units]
       }
     }
     if {$flop_count != $flops} {
       lappend faults "$flop_count flip-flops, planned $flops"
     }
+    incr used_total $used
+    set usage [expr {[dict size $spares_used] ? [format ", %d cells: %d used, %d left" $members_found $used [expr {$members_found - $used}]] : ""}]
     result spares-$key [expr {![llength $faults]}] \
-      [format "%d of %d clusters, %d flip-flops%s%s" $found $planned $flop_count \
+      [format "%d of %d clusters, %d flip-flops%s%s%s" $found $planned $flop_count $usage \
         [expr {[llength $repaired] ? " (as repaired: [join $repaired {, }])" : ""}] \
         [expr {[llength $faults] ? "; [join [lrange $faults 0 4] {; }]" : ""}]]
   }
   result spares [expr {$total > 0}] [format "%d spare cells, %.2f%% of %d standard cells" $total [percent $total $cells] $cells]
+  if {[dict size $spares_used]} {
+    set missing {}
+    foreach name [dict keys $spares_used] {
+      if {$name ni $found_used} {
+        lappend missing $name
+      }
+    }
+    result spares-used [expr {![llength $missing]}] \
+      [format "%d of %d spare cells used, %d left%s" $used_total $total [expr {$total - $used_total}] \
+        [expr {[llength $missing] ? "; not found as spares: [join $missing {, }]" : ""}]]
+  }
 }
 
 # A spare's own pins: supplies connected, inputs on the cluster's tie-low
-# net, outputs free, and a flip-flop clocked, on scan_en and in a chain
-proc spare_faults {inst has_flop} {
+# net, outputs free, and a flip-flop clocked, on scan_en and in a chain. A
+# used spare needs every input connected and an output that drives a load.
+proc spare_faults {inst has_flop {used 0}} {
   set faults {}
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -222,6 +278,14 @@ proc spare_faults {inst has_flop} {
     }
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
+    if {$used} {
+      if {$net eq "NULL"} {
+        lappend faults "$name/$pin unconnected though used"
+      } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend faults "$name/$pin drives nothing though used"
+      }
+      continue
+    }
     if {[string match SDFH* $master]} {
       switch $pin {
         D { set wanted tie }

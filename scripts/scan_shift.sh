@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: scripts/scan_shift.sh lmu_slice|lmu_top [--broken] [--simulator verilator|icarus]" >&2
+  echo "usage: scripts/scan_shift.sh lmu_slice|lmu_top [--netlist NETLIST.v] [--macro MACRO.v] [--out FOLDER]" >&2
+  echo "                                [--broken] [--simulator verilator|icarus]" >&2
   echo "       scripts/scan_shift.sh NETLIST.v [--macro MACRO.v] [--broken] [--simulator verilator|icarus]" >&2
   exit 2
 }
@@ -14,11 +15,15 @@ level=$1
 shift
 broken=0
 macro=
+netlist=
+out=
 simulator=verilator
 while [ $# -gt 0 ]; do
   case $1 in
     --broken) broken=1 ;;
     --macro) [ $# -ge 2 ] || usage; macro=$2; shift ;;
+    --netlist) [ $# -ge 2 ] || usage; netlist=$2; shift ;;
+    --out) [ $# -ge 2 ] || usage; out=$2; shift ;;
     --simulator) [ $# -ge 2 ] || usage; simulator=$2; shift ;;
     *) usage ;;
   esac
@@ -34,20 +39,20 @@ folder=
 case $level in
   lmu_slice)
     [ -z "$macro" ] || usage
-    netlists=(build/lmu_slice/final.v)
+    netlists=(${netlist:-build/lmu_slice/final.v})
     chains=build/lmu_slice/reports/scan_chains.txt
     report=build/lmu_slice/reports/scan_shift.txt
     ;;
   lmu_top)
-    [ -z "$macro" ] || usage
-    netlists=(build/lmu_top/final.v)
+    netlists=(${netlist:-build/lmu_top/final.v})
     chains=build/lmu_top/reports/scan_chains.txt
-    macro=build/lmu_slice/final.v
+    macro=${macro:-build/lmu_slice/final.v}
     macro_name=lmu_slice
     macro_chains=build/lmu_slice/reports/scan_chains.txt
     report=build/lmu_top/reports/scan_shift.txt
     ;;
   *.v)
+    [ -z "$netlist" ] || usage
     netlists=("$level")
     chains=${level%.v}_chains.txt
     if [ -n "$macro" ]; then
@@ -69,11 +74,20 @@ if [ -n "$macro" ]; then
   sub_chains=(--sub-chains "$macro_name=$macro_chains")
 fi
 
+# A later revision's netlists keep the first revision's chain lists, and
+# its work and report go to a folder of its own
+root=build/scan_shift
+if [ -n "$out" ]; then
+  [ -z "$folder" ] || usage
+  root=$out
+  report=$out/$level.txt
+fi
+
 name=$level
-work=build/scan_shift/$folder$name
+work=$root/$folder$name
 if ((broken)); then
   name=${level}_broken
-  work=build/scan_shift/$folder$name
+  work=$root/$folder$name
   report=$work/scan_shift.txt
 fi
 rm -rf "$work"

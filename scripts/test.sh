@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The test command of the README. Three groups run side by side: function on
-# RTL, the four-state check, and the flow with its constraint and floorplan
-# checks. Every step runs, and any failure fails the run.
+# The test command of the README. Four groups run side by side: function on
+# RTL, the four-state checks, revision 3's own bench checks, and the flow with
+# its constraint and floorplan checks. Every step runs, and any failure fails
+# the run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,16 +23,28 @@ step() {
 
 function_group() {
   step model python3 model/lmu_model.py --self-test
-  step signoff_top_function signoff run signoff/lmu_top.toml -j 8 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_lmu_top
+  step model_revision3 make revision3-model
+  step signoff_top_r3_function signoff run signoff/lmu_top_r3.toml -j 6 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_lmu_top_r3 &
+  step signoff_top_function signoff run signoff/lmu_top.toml -j 6 --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_lmu_top
   step signoff_slice_function signoff run signoff/lmu_slice.toml -j 4 --only "${SLICE_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_lmu_slice
+  wait
 }
 
 # The self-test passes when the copy with a reset removed fails
 four_state_group() {
   step xcheck scripts/xcheck.sh &
   step xcheck_bad scripts/xcheck.sh --broken &
+  step xcheck_revision3 scripts/xcheck.sh --revision3 &
+  step xcheck_revision3_bad scripts/xcheck.sh --revision3 --broken &
   wait
   step router_markers tclsh tests/cases/router_markers.tcl
+}
+
+# Each revision's bench on the other's RTL must fail, and every mutant of the
+# lines that revision 3 changes must be caught
+revision3_group() {
+  step revision3_cross_check python3 scripts/revision3_bench.py --jobs 4 cross-check
+  step revision3_mutants python3 scripts/revision3_bench.py --jobs 4 mutants
 }
 
 flow_group() {
@@ -44,18 +57,25 @@ flow_group() {
   step signoff_top_early signoff run signoff/lmu_top.toml -j 4 --early build/lmu_top/synth.v --out build/signoff/ci_lmu_top_early
 }
 
+# Revision 3's sources are patched copies, which every group may read
+step revision3_sources make revision3-sources
+
 function_group &
 function_pid=$!
 four_state_group &
 four_state_pid=$!
+revision3_group &
+revision3_pid=$!
 flow_group &
 flow_pid=$!
-wait $function_pid $four_state_pid $flow_pid
+wait $function_pid $four_state_pid $revision3_pid $flow_pid
 
 passed=0
 failed=0
-for name in model signoff_top_function signoff_slice_function xcheck xcheck_bad router_markers slice_flow \
-            signoff_slice_early floorplan_check floorplan_check_bad top_synthesis signoff_top_early; do
+for name in revision3_sources model model_revision3 signoff_top_function signoff_top_r3_function \
+            signoff_slice_function xcheck xcheck_bad xcheck_revision3 xcheck_revision3_bad router_markers \
+            revision3_cross_check revision3_mutants slice_flow signoff_slice_early floorplan_check \
+            floorplan_check_bad top_synthesis signoff_top_early; do
   result=$(cat "$log_dir/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
   echo "$result"
   tail -n 8 "$log_dir/$name.log" 2>/dev/null | sed 's/^/    /'

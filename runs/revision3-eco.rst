@@ -1,0 +1,178 @@
+Revision 3 top: metal-only functional change
+============================================
+
+Revision 3 changes the function of revision 2's top with spare cells and
+new wires only (``flow/revision3.mk``). The start is revision 2's final top
+with its fill (``build/lmu_top_r2/final.odb``, copied as ``revision2.odb``).
+No cell moves, changes master or is added or removed. The figures below are
+from run top-r3-1 (main at 86c203c plus the record), built by
+``make top-r3`` on revision 2's release 1.1 database.
+
+Stages
+------
+
+==================  ===================================  ==========
+stage               script                               run time
+==================  ===================================  ==========
+probe_revision2     ``scripts/revision3_probe.tcl``      20 s
+eco                 ``flow/revision3_eco.tcl``           9 s
+route               ``flow/revision3_route.py``          46 s
+splice              ``flow/revision3_splice.py``         3 s
+final               ``flow/revision3_final.tcl``         42 s
+gds                 ``flow/stream.py``                   44 s
+probe_final         ``scripts/revision3_probe.tcl``      17 s
+==================  ===================================  ==========
+
+Before the spares were chosen
+-----------------------------
+
+The probe reads revision 2's database at 869.5 ps with its own parasitics.
+
+=========================  ================  =========
+endpoint                   SS setup          FF hold
+=========================  ================  =========
+north ``result[0]``/D      +112.6 ps         +47.9 ps
+north ``result[7]``/D      +124.2 ps         +28.1 ps
+south ``result[0]``/D      +133.2 ps         +48.7 ps
+south ``result[7]``/D      +154.1 ps         +28.2 ps
+node 0 byte bit 0/D        +1,949.3 ps       +81.6 ps
+node 0 byte bit 1/D        +1,924.4 ps       +80.6 ps
+=========================  ================  =========
+
+The worst slew on the tapped nets was 133.4 ps (the north finalizer's clear
+net, 9 pins) against the 320 ps limit.
+
+Synthesis built bit 7 of the next result as ``sign & !clear``, with
+``clear`` the zero flag or an underflow, in two forms: ``NOR2(!sign,
+clear)`` in the north finalizer and ``AOI211(a, b, !sign, c)`` with
+``clear = a & b | c`` in the south one. The ECO script finds the form in
+the netlist and checks that no clear input has the sign register in its
+fan-in. Revision 3's bit 0 is ``r0 | (clear & !zero)`` and its bit 7 is
+``sign & !zero``. Equivalence with the resynthesised RTL is left to
+sign-off.
+
+Ring node 0 has no net equal to its read data. Synthesis folded the
+register decode into the byte multiplexer, whose read term already carries
+``!address[2]``. The patch therefore ORs register 4's value into byte bits 0
+and 1 under the AND3 of ``data_byte``, ``frame_hit`` and ``!frame_write``
+(found by tracing each AND3's inputs back to these registers), so that
+bytes passing node 0 and write frames come back unchanged.
+
+Spares used
+-----------
+
+17 spare cells take the change, with 38 nets changed (17 new, 21 that lost
+or gained a pin, the tie nets of the used clusters among them).
+
+=======  ====================  ========================  ==================================
+patch    gate                  spare                     inputs
+=======  ====================  ========================  ==================================
+north    underflow_n           spare_skew_2_nand2_1      clear, !zero
+north    result0_n             spare_skew_2_inv3_5       r0
+north    result0 (to D)        spare_skew_2_nand2_0      result0_n, underflow_n
+north    zero                  spare_skew_2_inv1_4       !zero
+north    result7 (to D)        spare_skew_2_nor2_3       !sign, zero
+south    clear_n               spare_skew_2_aoi21_8      a, b, c
+south    result0_n             spare_skew_2_xnor2_11     r0 (B on the tie net)
+south    zero                  spare_north_1_inv3_5      !zero
+south    result0 (to D)        spare_skew_2_oai21_9      clear_n, zero, result0_n
+south    result7 (to D)        spare_skew_2_nor2_2       !sign, zero
+ring     low                   spare_ring_1_nand2_0      !address[1], !address[0]
+ring     register4             spare_ring_1_nor2_2       low, !address[2]
+ring     byte0_n               spare_ring_1_aoi21_8      register4, read_hit, byte bit 0
+ring     byte0 (to D)          spare_ring_1_inv1_4       byte0_n
+ring     revision_n            spare_ring_1_nand2_1      register4, read_hit
+ring     byte1_n               spare_ring_1_inv3_5       byte bit 1
+ring     byte1 (to D)          spare_ring_1_oai21_9      byte1_n, tie, revision_n
+=======  ====================  ========================  ==================================
+
+Spares are dont_touch, and odb refuses to change their pins
+(``ODB-0370 Attempt to disconnect term A of dont_touch instance``). The
+script releases each spare and its tie net for the edit and holds them
+again after.
+
+Attempts
+--------
+
+=====  ===================================  =======  ========  ===================
+try    patch and spares                     markers  SS WNS    bit 0 setup N / S
+=====  ===================================  =======  ========  ===================
+1      bits 1 to 6 ORed, own clusters       0        -59.1 ps  -31.8 / -59.1 ps
+2      clear taps, near clusters            0        +14.8 ps  +18.9 / +90.0 ps
+3      as 2, north first, XNOR2 inverter    0        +15.2 ps  +38.9 / +75.3 ps
+4      as 3, new wires on M2 to M4 only     0        +15.2 ps  +40.4 / +76.4 ps
+=====  ===================================  =======  ========  ===================
+
+Try 1 built bit 0 from ``r[6:0] == 0`` with the D nets of bits 1 to 6 and
+took the finalizers' own clusters, 34 to 90 um away. Try 2 tapped the
+clear net and took the spares of the neighbouring clusters, the south
+finalizer first.
+
+In try 1 the weak drivers of the result bits (AOI221x1 and the like) took
+a 35 um wire each to the finalizers' own clusters: the south bit 6 driver
+slowed from about 40 to 103 ps (180 ps of slew), and bit 0 went through
+three more gates and the wire back. Tapping the clear net, which bit 7
+already reads, leaves the result bits alone and puts bit 0 two gates after
+it. The skew and column clusters lie 4 to 18 um from both output stages;
+the query takes them ahead of the finalizers' own clusters, which are 34 um
+and more away. Try 4 is the build.
+
+Routing
+-------
+
+The changed nets are routed in a scratch session read from the patched DEF,
+in which every other net is special and its wires are special wires
+(32,096 nets, 567,711 shapes). The router can neither rip nor move them.
+The routes are copied back entry by entry into the patched database, and
+each copied net's shapes are compared with the scratch route's. No
+untouched net is rerouted, so no full reroute was needed.
+
+::
+
+   revision3_route: 32096 nets held as special with 567711 shapes, 38 nets to route
+   [INFO GRT-0018] Total wirelength: 310 um
+   [INFO GRT-0014] Routed nets: 36
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   revision3: router markers 0
+   [INFO ANT-0002] Found 0 net violations.
+
+Two of the 38 nets hold only their driver (the old bit 7 nets of both
+finalizers, whose register D pins moved) and have no wire. The new wires
+total 252 um on M2 to M4, with vias V1 to V3 and pin-access shapes on M1.
+
+Timing after
+------------
+
+=========================  ==============  ==========  ==============  ==========
+endpoint                   r2 SS setup     r2 FF hold  r3 SS setup     r3 FF hold
+=========================  ==============  ==========  ==============  ==========
+north ``result[0]``/D      +112.6 ps       +47.9 ps    +40.4 ps        +40.0 ps
+north ``result[7]``/D      +124.2 ps       +28.1 ps    +670.7 ps       +40.3 ps
+south ``result[0]``/D      +133.2 ps       +48.7 ps    +76.4 ps        +57.9 ps
+south ``result[7]``/D      +154.1 ps       +28.2 ps    +639.9 ps       +33.6 ps
+node 0 byte bit 0/D        +1,949.3 ps     +81.6 ps    +1,917.5 ps     +52.3 ps
+node 0 byte bit 1/D        +1,924.4 ps     +80.6 ps    +1,897.7 ps     +55.7 ps
+whole top                  +15.1 ps        +5.7 ps     +15.2 ps        +5.7 ps
+=========================  ==============  ==========  ==============  ==========
+
+The new one-gate path from the sign register to bit 7 holds +40.3 ps
+(north) and +33.6 ps (south) at FF. No pin breaks the slew, capacitance or
+fanout limits.
+
+The first build of try 4 copied the router's rectangle patches to the
+origin: the decoder's rectangle takes output arguments that Python cannot
+pass, and the shape comparison skipped rectangles. Sign-off's GDS check
+found 82 of them missing from the GDS (``fail gds/wires: 82 wires, vias or
+pins of the database are missing from the GDS: on M2 at 0.000 0.000 um``).
+The splice now reads the four deltas from the wire's own entries and
+compares every entry of each copy with its scratch route; the figures above
+are from the rebuild, whose timing is unchanged.
+
+Not done in this run
+--------------------
+
+Sign-off of ``lmu_top_r3``, the mask list, flat timing, the scan shift and
+measure on revision 3 are recorded where they ran (``runs/index.rst``).
