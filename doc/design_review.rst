@@ -340,3 +340,103 @@ P1 to P5 in the plan itself. Release 1.1 answers all nine.
      - The routed stages fail on a nonzero marker count, and the fixes aim
        at the gap between the global-route estimate and extraction.
      - ``tests/cases/router_markers.tcl``; runs/top-route.rst.
+
+Findings from release 1.1
+-------------------------
+
+A reading of release 1.1 (README, run records, pictures, worst paths, spare
+set, flow and hand-off scripts) found cases F8 to F10, and a reading of the
+plan for revision 3 against the same project found M1 to M5 in the plan
+itself. The same reading worked the gate-level rewrite of the underflow
+through every case and found it exact. Revision 3 holds all eight fixes. The
+sign-off of ``lmu_top_r3`` and the record build of M5 have not finished, so
+F10 and M5 are not yet covered in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F8
+     - Both passes of the top's routed ECO remove every signal wire and
+       route the whole design again, because incremental routes among the
+       spine's kept wires did not converge (409, 69 and 60 markers). A
+       metal fix made by that stage would change the masks of M2 to M7 for
+       some twenty gates.
+     - high for a metal fix
+     - Revision 3 routes only the nets that its change touches and keeps
+       every other wire. Its ``[frozen]`` table names the unchanged layers.
+     - Run record "Revision 3 top: metal-only functional change": the 38
+       changed nets alone are rerouted. The frozen check of ``lmu_top_r3``
+       keeps the masks of V0 and of M5 and above.
+   * - F9
+     - Insertion rose from 411.0 to 419.4 ps and skew from 48.3 to 55.9 ps
+       between releases 1.0 and 1.1, both within their limits, and the
+       release record did not break them down.
+     - low
+     - Flat timing gives insertion and skew by level: the slice tree, the
+       top trunk and the top's own sinks.
+     - Flat timing by level (``scripts/flat_sta.tcl``), the same in
+       revisions 2 and 3: slice tree skew 46.8 ps, top trunk 9.9 ps to the
+       slice pins and 30.5 ps to the 639 leaf buffers, top leaf stage
+       18.1 ps, top sinks 37.7 ps.
+   * - F10
+     - The top's worst slew pin reads 318.3 ps against the 320 ps limit, so
+       any longer wire on its net fails the electrical check.
+     - low
+     - A change that routes near it checks slew before detailed routing.
+       The tapped nets of revision 3 were read at 133.4 ps at worst.
+     - ``lmu_top_r3`` sign-off, electrical check.
+   * - M1
+     - The committed cases hold revision 1's results. 11 of the 48 lanes of
+       the small-results case underflow with a nonzero total and expect
+       0x00, so every revision 3 bench run would fail.
+     - high
+     - Revision 3 has its own case folder, written by its patched model and
+       read by its patched bench. Revisions 1 and 2 keep theirs.
+     - ``tests/cases/revision3`` and the patched bench, run record
+       "Revision 3 function verification".
+   * - M2
+     - Routing only the touched nets had no working method in the spine.
+       Kept wires left 161 and 47 markers, rip-up diverged, and the stage's
+       fallback removes every signal wire.
+     - high
+     - The changed nets are routed in a scratch session in which every
+       other net is special, and the routes are spliced back.
+     - Run record "Revision 3 top: metal-only functional change": 0
+       router markers, no full reroute.
+   * - M3
+     - Synthesis flattens node 0's read multiplexer and the ring node's byte
+       multiplexer into one cone. A change that taps the byte multiplexer
+       makes a read of REVISION followed by a read of slice 0's SAT return
+       0x00, and a write frame to register 4 return with bits 1 and 0 set.
+     - high
+     - Register 4's value enters the byte only through the AND3 of the
+       data-byte flag, the frame's hit on node 0 and its read flag, so
+       passing bytes and write frames return unchanged.
+     - ``lmu_tb +test=revision``: REVISION right before and after SAT, and
+       write frames to register 4.
+   * - M4
+     - The plan said that only spare and tie cells change connections, but
+       the D pins of ``result[0]`` and ``result[7]`` and node 0's read-data
+       sinks move, so a ``[frozen]`` table that keeps the netlist fails,
+       and revision 2's logic keep forbids the change.
+     - medium
+     - The ``[frozen]`` table starts from revision 2's final top with fill
+       and keeps base layers, placement, clock tree, pins, pin order and
+       outline with the unchanged layers, without netlist or logic keeps.
+     - The ``[frozen]`` table of ``lmu_top_r3``.
+   * - M5
+     - A second top-sized function run in CI takes it to about 25 minutes,
+       and without it a patch that stops applying shows only in ``make
+       signoff``. The sign-off record has no revision 3 rows, so the first
+       clean run would fail its record check.
+     - medium
+     - Revision 3's function checks run in CI beside revision 1's. A build
+       with ``--record`` comes before the clean release build.
+     - CI, 19 of 19 steps in 497 s (run record "Revision 3 function
+       verification"). The record build is still to run.

@@ -4,8 +4,9 @@ LMU integration notes
 The LMU is delivered as one hard block, ``lmu_top``, with its eight slices
 already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
-"LMU interface". Both revisions are signed off at both levels in release
-1.0. The figures that rest on estimates are marked so.
+"LMU interface". Revisions 1 and 2 are signed off at both levels in release
+1.0. Revision 3 is not yet signed off. The figures that rest on estimates are
+marked so.
 
 Clocks and resets
 -----------------
@@ -55,6 +56,23 @@ saturation flags of slice 2 sends ``0x18`` (read, node 3, register 0) and a
 data byte of any value. Ten ``ring_clk`` cycles later the frame returns as
 ``0x50`` (node field 3 - 9 = 10 modulo 16) and the flags in its data byte.
 Clearing lanes 0 and 5 of that slice sends ``0x99`` and ``0x21``.
+
+Revisions
+---------
+
+Software tells the revisions apart by reading register 4 of node 0, with the
+header ``0x04`` and a data byte of any value. The frame returns as ``0x3C``
+with 3 in its data byte in revision 3, and 0 in revisions 1 and 2. Those two
+have the same function and differ only in their clock period, and revision 3
+runs at revision 2's ("LMU specification", section "Revisions"). An underflow
+in revision 3 returns the smallest code with the total's sign instead of
+0x00, so a result of 0x00 always means an exact zero total ("LMU interface",
+section "Activation and result streams").
+
+Nothing changes at the pins in revision 3. The outline, pin map, power grid,
+clock trees and every view of the slice (GDS, LEF, Liberty, netlist, SPEF and
+SDC) are revision 2's. Only the top changes, in metal and vias, so the top's
+GDS, netlist, parasitics and constraints are revision 3's own.
 
 Port timing
 -----------

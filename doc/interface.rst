@@ -93,6 +93,19 @@ order of the dot products, with no gap inside a dot product's results while
 product have been taken, ``res_data`` keeps its value, since the finalizers'
 clock gates are closed.
 
+Each result byte is a log8 code computed as in "LMU specification", section
+"Finalizer". Only an underflow differs between revisions. With ``s`` the sign
+of the dot product's total:
+
+=================================  ===================  ============
+total                              revisions 1 and 2    revision 3
+=================================  ===================  ============
+exactly zero                       0x00                 0x00
+nonzero, code at zero or below     0x00                 ``{s, 1}``
+code 1 to 126                      ``{s, code}``        same
+code 127 or above                  ``{s, 127}``         same
+=================================  ===================  ============
+
 Uncontended latency, from the edge that accepts the last beat to the edge that
 transfers the first result beat with ``res_ready`` high, is 16 cycles.
 
@@ -194,8 +207,13 @@ reg    name      access  default  content
                                   taken, [1] a configuration waits to be
                                   taken, [7:2] zero
 3      TAKEN     RO      0        configurations taken by the core, modulo 256
-4-7    ,         RO      0        read as zero, writes ignored
+4      REVISION  RO      3        revision number, 3 (0 in revisions 1 and
+                                  2), writes ignored
+5-7    ,         RO      0        read as zero, writes ignored
 =====  ========  ======  =======  ============================================
+
+A write frame to REVISION changes nothing and returns with its data byte
+unchanged, like any write.
 
 Nodes 1 to 8 (slice ``n - 1``):
 

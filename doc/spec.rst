@@ -12,8 +12,11 @@ once and placed eight times.
 
 The unit is one of 128 in an inference accelerator. It runs at 1.10 GHz in its
 first revision and at 1.15 GHz in the second, which is reached by timing ECO on
-the routed databases of the first. The ports, the ring registers and the order
-of events at the ports are specified in the interface document, "LMU interface".
+the routed databases of the first. The third revision keeps the second's
+clock and changes its top in metal only, so that a small nonzero result is
+never returned as zero and software can read the revision (see "Revisions").
+The ports, the ring registers and the order of events at the ports are
+specified in the interface document, "LMU interface".
 
 Each slice has ``LANES`` lanes, set in the package ``lmu_pkg``. The
 requirements accept 6 to 10 lanes in steps of two, with 8 planned. We build 6,
@@ -132,9 +135,14 @@ log8 result. All arithmetic is exact integer arithmetic, as follows.
       F = (L + 16) >> 5                          (rounded to eighths, 0 to 8)
 
 5. Code. ``R = 8 * (n - 8) + F - scale``, where ``scale`` is the output scale of
-   the dot product (0 to 255, in eighths of an octave). The result is 0x00 when
-   ``R <= 0`` (underflow), ``{s, 127}`` when ``R >= 127`` (saturation), and
-   ``{s, R[6:0]}`` otherwise.
+   the dot product (0 to 255, in eighths of an octave). The result is
+   ``{s, 127}`` when ``R >= 127`` (saturation), ``{s, R[6:0]}`` when ``R`` is
+   1 to 126, and the underflow result when ``R <= 0``. In revisions 1 and 2 an underflow
+   gives 0x00. In revision 3 it gives ``{s, 1}``, the smallest magnitude with
+   the total's sign (0x01 or 0x81), so the unit clamps at both ends. The
+   accelerator's next layer reads 0x00 as a structural zero and skips it, so
+   a nonzero total must not return it. An exact zero total (step 2) still
+   gives 0x00 in every revision.
 
 As an example, 128 terms with every activation and weight at 1.0 (code 64) give
 ``p = 128``, ``f = 0``, ``k = 8`` and ``B_0 = 128 * 256 = 2^15``, so ``T = 2^23``,
@@ -290,8 +298,9 @@ An 8-bit daisy chain on ``ring_clk`` passes through node 0 in the top and nodes
 1 to 8 in slices 0 to 7, and then leaves through a register in the top. Node 0
 holds the dot-product length, the output scale, the unit status and a count of
 configurations taken by the core. Each slice node holds that slice's
-saturation flags. The frame format and the register map are in the interface
-document.
+saturation flags. In revision 3, register 4 of node 0 is REVISION, which
+reads 3 and ignores writes. Revisions 1 and 2 read 0 there, as at registers 5
+to 7. The frame format and the register map are in the interface document.
 
 Configuration crossing
 ----------------------
@@ -382,6 +391,30 @@ held at 0.
 The RTL and synthesis aim at 870 ps of logic, so that the 1.15 GHz revision
 needs only an ECO. SLVT stays under 15% of cells at each level, against the
 specification's cap of 25%, to leave room for that ECO.
+
+Revisions
+---------
+
+Revision 2 is revision 1's netlist closed at a shorter period by a timing
+ECO, with the same function. Revision 3 changes revision 2's top in metal and
+vias only. No cell moves or changes master, and the slice, pins, outline,
+power grid and clock trees stay as revision 2 built them. The change takes
+17 of the top's spare cells and new wires on M2 to M4 (run record "Revision 3
+top: metal-only functional change"). Its RTL, model and testbench are
+revision 2's with patches, so revisions 1 and 2 still build from their own
+sources.
+
+========  ==========  =======================  ================  ==================
+revision  ``clk``     underflow of a nonzero   exact zero total  register 4 of
+          period      total (``R <= 0``)                         node 0
+========  ==========  =======================  ================  ==================
+1         909 ps      0x00                     0x00              0
+2         869.5 ps    0x00                     0x00              0
+3         869.5 ps    0x01 or 0x81             0x00              3 (REVISION)
+========  ==========  =======================  ================  ==================
+
+Every other result code, saturation included, is the same in all three
+revisions.
 
 Floorplan
 ---------
