@@ -86,7 +86,9 @@ revision3-xcheck-bad: $(R3_SOURCES)/patched
 # Revision 2's final top with its fill is the start. The patch takes spare
 # cells by query (flow/revision3_eco.tcl), a scratch session routes only
 # the changed nets with every other wire held (flow/revision3_route.py),
-# and the routes are spliced back (flow/revision3_splice.py).
+# the routes are spliced back (flow/revision3_splice.py), and the router's
+# check on the spliced database sends any marker back as a keep-out
+# (flow/revision3_check.tcl, in passes by flow/revision3_route.sh).
 R3_TOP_BUILD ?= build/$(TOP)_r3
 R3_THREADS ?= 8
 R3_TOP_SDC := $(R3_TOP_BUILD)/constraints/$(TOP).func.sdc
@@ -97,7 +99,7 @@ top-r3: $(R3_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/reports/revision3_probe_final.
 top-r3-synth: $(R3_TOP_BUILD)/synth.v
 
 top-r3-times:
-	@for stage in synth probe_revision2 eco route splice final gds probe_final; do \
+	@for stage in synth probe_revision2 eco route final gds probe_final; do \
 	  [ -f $(R3_TOP_BUILD)/logs/$$stage.time ] && printf '%-16s %s\n' $$stage "$$(cat $(R3_TOP_BUILD)/logs/$$stage.time)"; \
 	done; true
 
@@ -107,8 +109,8 @@ top-r3-clean:
 r3_top_inputs_synth := flow/platform.tcl flow/synth.tcl flow/rtl_files.tcl flow/top_blackbox.tcl $(R3_SOURCES)/hash/sources.sha
 r3_top_inputs_probe := $(TOP_COMMON) scripts/revision3_probe.tcl $(R2_TOP_SLICE_LIBS)
 r3_top_inputs_eco := flow/platform.tcl flow/common.tcl flow/revision3_eco.tcl
-r3_top_inputs_route := flow/revision3_route.py
-r3_top_inputs_splice := flow/revision3_splice.py
+r3_top_inputs_route := flow/common.tcl flow/revision3_route.sh flow/revision3_route.py flow/revision3_splice.py \
+	flow/revision3_check.tcl
 r3_top_inputs_final := $(TOP_COMMON) flow/routing.tcl flow/revision3_final.tcl $(R2_TOP_SLICE_LIB)
 r3_top_inputs_gds := flow/platform.tcl flow/stream.py $(R2_SLICE_BUILD)/final.gds
 
@@ -141,6 +143,9 @@ $(R3_TOP_BUILD)/revision2.odb: $(R2_TOP_BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Revision 2's final stage writes its parasitics beside its database
+$(R2_TOP_BUILD)/final.spef: $(R2_TOP_BUILD)/final.odb ;
+
 $(R3_TOP_BUILD)/revision2.spef: $(R2_TOP_BUILD)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
@@ -157,11 +162,10 @@ $(R3_TOP_BUILD)/reports/revision3_probe_revision2.txt: $(R3_TOP_BUILD)/revision2
 $(R3_TOP_BUILD)/edit.odb: $(R3_TOP_BUILD)/reports/revision3_probe_revision2.txt $(R3_TOP_BUILD)/hash/eco.sha
 	$(call r3_top_openroad,eco,flow/revision3_eco.tcl)
 
-$(R3_TOP_BUILD)/scratch.odb: $(R3_TOP_BUILD)/edit.odb $(R3_TOP_BUILD)/hash/route.sha
-	$(call r3_top_run,route,ROUTE_LEFS="$(R3_ROUTE_LEFS)" $(OPENROAD) -python -no_init -no_splash -exit flow/revision3_route.py)
-
-$(R3_TOP_BUILD)/eco.odb: $(R3_TOP_BUILD)/scratch.odb $(R3_TOP_BUILD)/hash/splice.sha
-	$(call r3_top_run,splice,$(OPENROAD) -python -no_init -no_splash -exit flow/revision3_splice.py)
+# Route, splice and the router's check on the spliced database, in passes
+# until no marker is left on a changed net (flow/revision3_route.sh)
+$(R3_TOP_BUILD)/eco.odb: $(R3_TOP_BUILD)/edit.odb $(R3_TOP_BUILD)/hash/route.sha
+	$(call r3_top_run,route,ROUTE_LEFS="$(R3_ROUTE_LEFS)" OPENROAD=$(OPENROAD) flow/revision3_route.sh)
 
 # Final database and views; fails on a router marker or an antenna
 $(R3_TOP_BUILD)/final.odb: $(R3_TOP_BUILD)/eco.odb $(R3_TOP_BUILD)/hash/final.sha
@@ -241,16 +245,45 @@ mask-list-r3: $(R3_MASK_LIST)
 
 $(R3_MASK_LIST): $(R2_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/final.gds scripts/mask_list.py
 	@mkdir -p $(@D)
+	@rm -f $@ $@.failed
 	$(KLAYOUT) -zz -r scripts/mask_list.py -rd before=$(R2_TOP_BUILD)/final.gds -rd after=$(R3_TOP_BUILD)/final.gds \
-	  -rd out=$@ || { mv $@ $@.failed; exit 1; }
+	  -rd top=$(TOP) -rd out=$@ || { mv $@ $@.failed; exit 1; }
 
 # Revision 3 with one logic cell moved by a site must fail on base layers
 mask-list-bad: $(R2_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/final.gds
 	@mkdir -p $(MASK_LIST_SCRATCH)
-	$(KLAYOUT) -zz -r scripts/mask_list_moved.py -rd input=$(R3_TOP_BUILD)/final.gds -rd out=$(MASK_LIST_SCRATCH)/moved.gds
+	$(KLAYOUT) -zz -r scripts/mask_list_moved.py -rd input=$(R3_TOP_BUILD)/final.gds -rd top=$(TOP) \
+	  -rd out=$(MASK_LIST_SCRATCH)/moved.gds
+	@rm -f $(MASK_LIST_SCRATCH)/mask_list_moved.txt
 	@status=0; $(KLAYOUT) -zz -r scripts/mask_list.py -rd before=$(R2_TOP_BUILD)/final.gds \
-	  -rd after=$(MASK_LIST_SCRATCH)/moved.gds -rd out=$(MASK_LIST_SCRATCH)/mask_list_moved.txt > /dev/null || status=$$?; \
+	  -rd after=$(MASK_LIST_SCRATCH)/moved.gds -rd top=$(TOP) -rd out=$(MASK_LIST_SCRATCH)/mask_list_moved.txt \
+	  > /dev/null || status=$$?; \
 	  grep '^FAIL' $(MASK_LIST_SCRATCH)/mask_list_moved.txt; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL mask-list: base layers differ: [0-9]' $(MASK_LIST_SCRATCH)/mask_list_moved.txt; then \
 	    echo "PASS mask-list-bad: the moved cell was found on base layers (exit $$status)"; \
 	  else echo "FAIL mask-list-bad: the moved cell was not reported (exit $$status)"; exit 1; fi
+
+# Our own DRC of the change's windows, beside sign-off's, which reads only
+# part of the top's windows. Both tops are clipped to the windows and run
+# through the kit's deck, and any marker of revision 3 that revision 2 lacks
+# fails (scripts/drc_windows.py). Clip edges give the same markers on both.
+R3_DRC_WINDOWS ?= $(R3_TOP_BUILD)/reports/revision3_windows.txt
+DRC_WINDOWS_SCRATCH := build/drc_windows_r3
+DRC_WINDOWS_THREADS ?= 4
+drc_windows = $(KLAYOUT) -zz -r scripts/drc_windows.py -rd before=$(R2_TOP_BUILD)/final.gds \
+	-rd after=$(R3_TOP_BUILD)/final.gds -rd windows=$(R3_DRC_WINDOWS) -rd top=$(TOP) \
+	-rd threads=$(DRC_WINDOWS_THREADS) -rd klayout=$(KLAYOUT)
+
+.PHONY: drc-windows-r3 drc-windows-bad
+drc-windows-r3: $(R2_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/final.gds
+	$(drc_windows) -rd out=$(DRC_WINDOWS_SCRATCH)/check
+
+# An M2 rectangle planted too close to a wire in the after clip must fail
+drc-windows-bad: $(R2_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/final.gds
+	@rm -f $(DRC_WINDOWS_SCRATCH)/bad/drc_windows.txt
+	@status=0; $(drc_windows) -rd out=$(DRC_WINDOWS_SCRATCH)/bad -rd defect=m2 > /dev/null || status=$$?; \
+	  grep -E '^(FAIL|defect)' $(DRC_WINDOWS_SCRATCH)/bad/drc_windows.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL drc-windows: [0-9]* new markers* (.*M2\.S' $(DRC_WINDOWS_SCRATCH)/bad/drc_windows.txt \
+	    && grep -q '^defect found by .*M2\.S' $(DRC_WINDOWS_SCRATCH)/bad/drc_windows.txt; then \
+	    echo "PASS drc-windows-bad: the planted M2 rectangle gave a new marker (exit $$status)"; \
+	  else echo "FAIL drc-windows-bad: the planted M2 rectangle was not reported (exit $$status)"; exit 1; fi

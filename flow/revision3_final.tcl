@@ -7,6 +7,14 @@ source flow/top_common.tcl
 load_top_stage eco
 
 router_markers $report_dir/revision3_route_drc.rpt revision3
+# The router's check on the spliced database (flow/revision3_check.tcl)
+set channel [open $report_dir/revision3_check.txt]
+set check [gets $channel]
+close $channel
+if {![regexp {, 0 markers on changed nets$} $check]} {
+  error "revision3: the check of the spliced database did not pass: $check"
+}
+puts $check
 if {[check_antennas -report_file $report_dir/antennas.txt]} {
   error "revision3: the new wires break an antenna rule, see $report_dir/antennas.txt"
 }

@@ -2,7 +2,10 @@
 # session read from the patched DEF, every other net becomes special with
 # its wires as special wires, which the router treats as fixed shapes, so
 # it can neither rip nor move them. The routed nets are spliced back into
-# the patched database by flow/revision3_splice.py.
+# the patched database by flow/revision3_splice.py and checked there by
+# flow/revision3_check.tcl. Each marker that the check finds on a changed
+# net comes back in the keep-out list (ROUTE_KEEPOUTS), and the next pass
+# puts an obstruction over it on its layer, one pitch wider on each side.
 
 import os
 import sys
@@ -57,6 +60,28 @@ for net in block.getNets():
             shapes += 1
     odb.dbWire.destroy(wire)
 print(f"revision3_route: {held} nets held as special with {shapes} shapes, {len(changed)} nets to route")
+
+# Keep-outs from the earlier passes' checks: "LAYER x1 y1 x2 y2 {nets}" in
+# database units
+keepouts = 0
+keepout_file = os.environ.get("ROUTE_KEEPOUTS", "")
+if keepout_file and os.path.exists(keepout_file):
+    with open(keepout_file) as handle:
+        for line in handle:
+            fields = line.split(maxsplit=5)
+            if not fields:
+                continue
+            if len(fields) < 5:
+                sys.exit(f"revision3_route: unreadable keep-out line: {line.strip()}")
+            layer = block.getDataBase().getTech().findLayer(fields[0])
+            if layer is None:
+                sys.exit(f"revision3_route: keep-out on unknown layer {fields[0]}")
+            x1, y1, x2, y2 = (int(value) for value in fields[1:5])
+            pitch = layer.getPitch() if layer.getType() == "ROUTING" else layer.getSpacing()
+            odb.dbObstruction.create(block, layer, x1 - pitch, y1 - pitch, x2 + pitch, y2 + pitch)
+            keepouts += 1
+            print(f"revision3_route: keep-out on {fields[0]} at {x1 - pitch} {y1 - pitch} {x2 + pitch} {y2 + pitch}")
+print(f"revision3_route: {keepouts} keep-outs from earlier checks")
 
 
 def tcl(command):

@@ -142,6 +142,20 @@ for name in changed:
     copied += 1
     lines.append(f"{name}: {entries} entries")
 
+# Bounding boxes of the copied wires' points, for the check of the spliced
+# database (the wire's own bounding box is an optional that Python cannot
+# read)
+with open(os.path.join(build_dir, "reports", "revision3_wire_boxes.txt"), "w") as handle:
+    for name in changed:
+        net = target.findNet(name)
+        if net.getWire() is None:
+            continue
+        points = [entry[2:4] for entry in entries_of(net)
+                  if entry[0] in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT)]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        handle.write(f"{name} {min(xs)} {min(ys)} {max(xs)} {max(ys)}\n")
+
 print("\n".join(f"revision3_splice: {line}" for line in lines))
 print(f"revision3_splice: {copied} wires copied of {len(changed)} changed nets")
 odb.write_db(target_db, os.path.join(build_dir, "eco.odb"))

@@ -6,7 +6,8 @@
 # Writes build/handoff/REVISION: each level's GDS and netlist, the slice's
 # abstract (LEF and one Liberty a corner, each written in a session of its
 # own), parasitics for each corner and the SDC of each mode, with a manifest
-# of sources and checksums. A missing view stops the script.
+# of sources and checksums; with HANDOFF_MASK_LIST set, that mask list too.
+# A missing view stops the script.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -33,6 +34,11 @@ views=(
   "abstract/lmu_slice_tt.lib $slice/abstract/lmu_slice_tt.lib"
   "abstract/lmu_slice_ff.lib $slice/abstract/lmu_slice_ff.lib"
 )
+# A metal-only revision's mask list (HANDOFF_MASK_LIST), the layers that
+# differ from the revision it changes
+if [ -n "${HANDOFF_MASK_LIST:-}" ]; then
+  views+=("mask_list.txt $HANDOFF_MASK_LIST")
+fi
 # The kit has one set of extraction rules, so every corner's parasitics
 # are the same extraction of the routed database
 for level in lmu_slice lmu_top; do

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Revision 3's routing stage: route the changed nets in a scratch session
+# (flow/revision3_route.py), splice them into the patched database
+# (flow/revision3_splice.py), and run the router's check on the spliced
+# database (flow/revision3_check.tcl). A marker on a changed net becomes a
+# keep-out of the next pass. Stops at the first clean pass; fails after
+# ROUTE_PASSES passes with markers left.
+# Environment: BUILD_DIR, THREADS, ROUTE_LEFS, OPENROAD; ROUTE_PASSES (4).
+set -euo pipefail
+
+passes=${ROUTE_PASSES:-4}
+logs=$BUILD_DIR/logs
+reports=$BUILD_DIR/reports
+mkdir -p "$logs" "$reports"
+export ROUTE_KEEPOUTS=$BUILD_DIR/route_keepouts.txt
+: > "$ROUTE_KEEPOUTS"
+rm -f "$reports"/revision3_check_pass*.txt "$BUILD_DIR/eco.odb"
+
+for pass in $(seq 1 "$passes"); do
+  echo "revision3_route: pass $pass"
+  $OPENROAD -python -no_init -no_splash -exit flow/revision3_route.py > "$logs/route_pass$pass.log" 2>&1 \
+    || { tail -20 "$logs/route_pass$pass.log"; exit 1; }
+  grep -E '^revision3_route: |DRT-0199|GRT-0018' "$logs/route_pass$pass.log"
+  $OPENROAD -python -no_init -no_splash -exit flow/revision3_splice.py > "$logs/splice_pass$pass.log" 2>&1 \
+    || { tail -20 "$logs/splice_pass$pass.log"; exit 1; }
+  grep -E 'wires copied' "$logs/splice_pass$pass.log"
+  status=0
+  CHECK_REPORT=$reports/revision3_check_pass$pass.txt CHECK_KEEPOUTS=$ROUTE_KEEPOUTS \
+    $OPENROAD -no_init -no_splash -exit -threads "$THREADS" flow/revision3_check.tcl > "$logs/check_pass$pass.log" 2>&1 \
+    || status=$?
+  grep -E '^revision3_check: ' "$logs/check_pass$pass.log" || true
+  case $status in
+    0) echo "revision3_route: pass $pass clean"
+       cp "$reports/revision3_check_pass$pass.txt" "$reports/revision3_check.txt"
+       exit 0 ;;
+    2) rm -f "$BUILD_DIR/eco.odb" ;;
+    *) tail -20 "$logs/check_pass$pass.log"; exit 1 ;;
+  esac
+done
+echo "revision3_route: markers left after $passes passes, see $reports/revision3_check_pass$passes.txt"
+exit 1
