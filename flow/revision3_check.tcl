@@ -80,6 +80,13 @@ while {$merged} {
 }
 puts "revision3_check: [llength $changed] changed nets in [llength $boxes] boxes"
 
+# The boxes in microns, the windows of the change's own DRC (make drc-windows-r3)
+set channel [open $report_dir/revision3_windows.txt w]
+foreach box $boxes {
+  puts $channel [join [lmap value $box {format %.3f [expr {double($value) / $units}]}] " "]
+}
+close $channel
+
 # The router's check, one box at a time, in database units
 set report_lines {}
 set keepouts {}

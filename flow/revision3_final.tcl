@@ -6,7 +6,9 @@ source flow/routing.tcl
 source flow/top_common.tcl
 load_top_stage eco
 
-router_markers $report_dir/revision3_route_drc.rpt revision3
+if {[router_markers $report_dir/revision3_route_drc.rpt revision3] > 0} {
+  error "revision3: the router left markers, see $report_dir/revision3_route_drc.rpt"
+}
 # The router's check on the spliced database (flow/revision3_check.tcl)
 set channel [open $report_dir/revision3_check.txt]
 set check [gets $channel]

@@ -5,7 +5,7 @@
 # the patched database by flow/revision3_splice.py and checked there by
 # flow/revision3_check.tcl. Each marker that the check finds on a changed
 # net comes back in the keep-out list (ROUTE_KEEPOUTS), and the next pass
-# puts an obstruction over it on its layer, one pitch wider on each side.
+# puts an obstruction over it on its layer.
 
 import os
 import sys
@@ -77,10 +77,19 @@ if keepout_file and os.path.exists(keepout_file):
             if layer is None:
                 sys.exit(f"revision3_route: keep-out on unknown layer {fields[0]}")
             x1, y1, x2, y2 = (int(value) for value in fields[1:5])
-            pitch = layer.getPitch() if layer.getType() == "ROUTING" else layer.getSpacing()
-            odb.dbObstruction.create(block, layer, x1 - pitch, y1 - pitch, x2 + pitch, y2 + pitch)
+            # The marker's own box, at least the layer's minimum width in each
+            # direction: a wider one reached a pin's access via in one build,
+            # and the router could only short it
+            width = layer.getWidth()
+            if x2 - x1 < width:
+                x1 -= (width - (x2 - x1)) // 2
+                x2 = x1 + width
+            if y2 - y1 < width:
+                y1 -= (width - (y2 - y1)) // 2
+                y2 = y1 + width
+            odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
             keepouts += 1
-            print(f"revision3_route: keep-out on {fields[0]} at {x1 - pitch} {y1 - pitch} {x2 + pitch} {y2 + pitch}")
+            print(f"revision3_route: keep-out on {fields[0]} at {x1} {y1} {x2} {y2}")
 print(f"revision3_route: {keepouts} keep-outs from earlier checks")
 
 

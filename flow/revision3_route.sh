@@ -3,8 +3,8 @@
 # (flow/revision3_route.py), splice them into the patched database
 # (flow/revision3_splice.py), and run the router's check on the spliced
 # database (flow/revision3_check.tcl). A marker on a changed net becomes a
-# keep-out of the next pass. Stops at the first clean pass; fails after
-# ROUTE_PASSES passes with markers left.
+# keep-out of the next pass. Stops at the first clean pass; fails when the
+# router leaves a marker, or after ROUTE_PASSES passes with markers left.
 # Environment: BUILD_DIR, THREADS, ROUTE_LEFS, OPENROAD; ROUTE_PASSES (4).
 set -euo pipefail
 
@@ -21,6 +21,11 @@ for pass in $(seq 1 "$passes"); do
   $OPENROAD -python -no_init -no_splash -exit flow/revision3_route.py > "$logs/route_pass$pass.log" 2>&1 \
     || { tail -20 "$logs/route_pass$pass.log"; exit 1; }
   grep -E '^revision3_route: |DRT-0199|GRT-0018' "$logs/route_pass$pass.log"
+  markers=$(grep -c 'violation type' "$reports/revision3_route_drc.rpt" || true)
+  if [ "$markers" != 0 ]; then
+    echo "revision3_route: pass $pass: the router left $markers markers, see $reports/revision3_route_drc.rpt"
+    exit 1
+  fi
   $OPENROAD -python -no_init -no_splash -exit flow/revision3_splice.py > "$logs/splice_pass$pass.log" 2>&1 \
     || { tail -20 "$logs/splice_pass$pass.log"; exit 1; }
   grep -E 'wires copied' "$logs/splice_pass$pass.log"
