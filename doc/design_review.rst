@@ -348,9 +348,9 @@ A reading of release 1.1 (README, run records, pictures, worst paths, spare
 set, flow and hand-off scripts) found cases F8 to F10, and a reading of the
 plan for revision 3 against the same project found M1 to M5 in the plan
 itself. The same reading worked the gate-level rewrite of the underflow
-through every case and found it exact. Revision 3 holds all eight fixes. The
-sign-off of ``lmu_top_r3`` and the record build of M5 have not finished, so
-F10 and M5 are not yet covered in full.
+through every case and found it exact. Revision 3 holds all eight fixes,
+and run top-r3-2 covers them (run record "Revision 3 top: metal-only
+functional change").
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,7 @@ F10 and M5 are not yet covered in full.
      - low
      - A change that routes near it checks slew before detailed routing.
        The tapped nets of revision 3 were read at 133.4 ps at worst.
-     - ``lmu_top_r3`` sign-off, electrical check.
+     - ``lmu_top_r3`` sign-off, electrical check (13 of 13 items).
    * - M1
      - The committed cases hold revision 1's results. 11 of the 48 lanes of
        the small-results case underflow with a nonzero total and expect
@@ -407,8 +407,11 @@ F10 and M5 are not yet covered in full.
      - high
      - The changed nets are routed in a scratch session in which every
        other net is special, and the routes are spliced back.
-     - Run record "Revision 3 top: metal-only functional change": 0
-       router markers, no full reroute.
+     - Run record "Revision 3 top: metal-only functional change": 38
+       nets rerouted, no full reroute, and the router's check on the
+       spliced database clean after three passes. Sign-off's frozen check
+       of ``lmu_top_r3`` (``nets_rerouted``) and the mask list (M1 to M4
+       and V1 to V3 differ).
    * - M3
      - Synthesis flattens node 0's read multiplexer and the ring node's byte
        multiplexer into one cone. A change that taps the byte multiplexer
@@ -438,5 +441,6 @@ F10 and M5 are not yet covered in full.
      - medium
      - Revision 3's function checks run in CI beside revision 1's. A build
        with ``--record`` comes before the clean release build.
-     - CI, 19 of 19 steps in 497 s (run record "Revision 3 function
-       verification"). The record build is still to run.
+     - CI, 19 of 19 steps (run record "Revision 3 function
+       verification"). ``signoff run signoff/lmu_top_r3.toml --record``
+       on run top-r3-2 wrote revision 3's rows of runs/signoff.csv.

@@ -5,23 +5,28 @@ Revision 3 changes the function of revision 2's top with spare cells and
 new wires only (``flow/revision3.mk``). The start is revision 2's final top
 with its fill (``build/lmu_top_r2/final.odb``, copied as ``revision2.odb``).
 No cell moves, changes master or is added or removed. The figures below are
-from run top-r3-1 (main at 86c203c plus the record), built by
-``make top-r3`` on revision 2's release 1.1 database.
+from run top-r3-2: ``make top-r3`` with the flow of 0a1b4c8, on revision 2's
+database rebuilt from an empty build folder on 2026-12-24 (its round report
+equals release 1.1's: SS setup +15.1 ps, FF hold +5.7 ps).
 
 Stages
 ------
 
-==================  ===================================  ==========
-stage               script                               run time
-==================  ===================================  ==========
-probe_revision2     ``scripts/revision3_probe.tcl``      20 s
-eco                 ``flow/revision3_eco.tcl``           9 s
-route               ``flow/revision3_route.py``          46 s
-splice              ``flow/revision3_splice.py``         3 s
-final               ``flow/revision3_final.tcl``         42 s
-gds                 ``flow/stream.py``                   44 s
-probe_final         ``scripts/revision3_probe.tcl``      17 s
-==================  ===================================  ==========
+==================  =====================================  ==========
+stage               script                                 run time
+==================  =====================================  ==========
+probe_revision2     ``scripts/revision3_probe.tcl``        73 s
+eco                 ``flow/revision3_eco.tcl``             7 s
+route               ``flow/revision3_route.sh``, 3 passes  1,372 s
+final               ``flow/revision3_final.tcl``           38 s
+gds                 ``flow/stream.py``                     16 s
+probe_final         ``scripts/revision3_probe.tcl``        79 s
+==================  =====================================  ==========
+
+A pass of the route stage routes the changed nets in a scratch session
+(``flow/revision3_route.py``), splices them back
+(``flow/revision3_splice.py``) and runs the router's own check on the
+spliced database (``flow/revision3_check.tcl``).
 
 Before the spares were chosen
 -----------------------------
@@ -100,8 +105,12 @@ try    patch and spares                     markers  SS WNS    bit 0 setup N / S
 1      bits 1 to 6 ORed, own clusters       0        -59.1 ps  -31.8 / -59.1 ps
 2      clear taps, near clusters            0        +14.8 ps  +18.9 / +90.0 ps
 3      as 2, north first, XNOR2 inverter    0        +15.2 ps  +38.9 / +75.3 ps
-4      as 3, new wires on M2 to M4 only     0        +15.2 ps  +40.4 / +76.4 ps
+4      as 3, new wires on M2 to M4 only     0 (2)    +15.2 ps  +40.4 / +76.4 ps
+5      as 4, routed in checked passes       0 (0)    +15.2 ps  +40.4 / +76.4 ps
 =====  ===================================  =======  ========  ===================
+
+The markers column gives the scratch router's count and, in brackets, the
+count that the router's check found on the spliced database.
 
 Try 1 built bit 0 from ``r[6:0] == 0`` with the D nets of bits 1 to 6 and
 took the finalizers' own clusters, 34 to 90 um away. Try 2 tapped the
@@ -115,7 +124,11 @@ three more gates and the wire back. Tapping the clear net, which bit 7
 already reads, leaves the result bits alone and puts bit 0 two gates after
 it. The skew and column clusters lie 4 to 18 um from both output stages;
 the query takes them ahead of the finalizers' own clusters, which are 34 um
-and more away. Try 4 is the build.
+and more away.
+
+Try 4 ended with no marker in the scratch session, but sign-off's routing
+check found two corner-spacing markers in its database, and try 5 adds the
+check below. Try 5 is the build.
 
 Routing
 -------
@@ -127,21 +140,62 @@ The routes are copied back entry by entry into the patched database, and
 each copied net's shapes are compared with the scratch route's. No
 untouched net is rerouted, so no full reroute was needed.
 
+In try 4 the scratch router ended at 0 markers, and sign-off then found two
+corner-spacing markers in the final database. One lies between the tapped
+net ``_01384_`` (``!address[2]``) and the held net ``_07807_`` on M2, the
+other between two new nets, ``_07062_`` and ``revision3_south_zero``, on M3.
+Held nets are special in the scratch session, which explains the first
+miss. The second lies between two nets that the scratch router routed
+itself, and we did not find why its own markers left it out.
+
+Each pass therefore runs the router's check (``drt::check_drc``) on the
+spliced database, where every net is an ordinary routed net again, in
+boxes 2 um around the changed nets' wires and pins (two boxes here). A
+marker that names a changed net becomes an obstruction on its layer in the
+next pass's scratch session. Markers that name no changed net are listed
+and left, since they lie in revision 2's wires.
+
 ::
 
-   revision3_route: 32096 nets held as special with 567711 shapes, 38 nets to route
+   revision3_route: pass 1
    [INFO GRT-0018] Total wirelength: 310 um
-   [INFO GRT-0014] Routed nets: 36
    [INFO DRT-0199]   Number of violations = 56.
-   [INFO DRT-0199]   Number of violations = 4.
-   [INFO DRT-0199]   Number of violations = 1.
-   [INFO DRT-0199]   Number of violations = 0.
-   revision3: router markers 0
-   [INFO ANT-0002] Found 0 net violations.
+   [INFO DRT-0199]   Number of violations = 0.     (after 4 iterations)
+   revision3_check: box 1: Corner Spacing on M2 at (76.5230, 151.5960) - (76.5260, 151.6140), net:_01384_ net:_07807_
+   revision3_check: box 2: Corner Spacing on M3 at (261.5220, 133.0370) - (261.5400, 133.0370), net:_07062_ net:revision3_south_zero
+   revision3_check: box 2: not a changed net's: Lef58EolKeepOut on M2 at (285.3090, 139.7160) - (285.3180, 139.7340), net:_09445_
+   revision3_route: pass 2
+   revision3_route: keep-out on M2 at 76487 151560 76562 151650
+   revision3_route: keep-out on M3 at 261486 133001 261576 133073
+   revision3_check: box 1: Corner Spacing on M2 at (76.5230, 151.5960) - (76.5260, 151.6140), net:_01384_ net:_07807_
+   revision3_route: pass 3
+   revision3_check: markers on changed nets 0
+   revision3_route: pass 3 clean
+
+The build's obstructions were the marker's box one pitch wider on each
+side. On M2 that reached 2 nm into the access via of ``_01384_`` on the pin
+of ``_21485_``, which the net cannot leave, so passes 2 and 3 of the scratch
+router ended at 2 shorts against the obstruction after 64 iterations
+(``revision3: router markers 2``, 2 Short, obstruction and ``_01384_``). The
+obstructions exist only in the scratch session, so the spliced database
+has no such short, and the check of pass 3 found none. In pass 3, with the
+M2 obstruction listed twice, the router took the access path of revision 2
+for ``_01384_``, and the check passed. The final stage of this build
+printed the two markers without failing.
+
+The flow since a36ddde makes the obstruction the marker's own box (at least
+one wire wide) and fails the route and final stages on any marker of the
+scratch router. In a trial folder from the same patched database it routed
+clean in three passes, each scratch route ending at 0 markers: pass 2
+cleared the M2 marker, the M3 marker moved by one track, and pass 3 cleared
+it. That flow has not yet been signed off; ``make signoff`` will build and
+sign off with it.
 
 Two of the 38 nets hold only their driver (the old bit 7 nets of both
-finalizers, whose register D pins moved) and have no wire. The new wires
-total 252 um on M2 to M4, with vias V1 to V3 and pin-access shapes on M1.
+finalizers, whose register D pins moved) and have no wire. The changed
+nets' wires total 266 um (M2 108 um, M3 112 um, M4 45 um) with 145 V1, 332
+V2 and 71 V3 cuts, and pin-access shapes on M1. The antenna check found 0
+net violations.
 
 Timing after
 ------------
@@ -151,10 +205,10 @@ endpoint                   r2 SS setup     r2 FF hold  r3 SS setup     r3 FF hol
 =========================  ==============  ==========  ==============  ==========
 north ``result[0]``/D      +112.6 ps       +47.9 ps    +40.4 ps        +40.0 ps
 north ``result[7]``/D      +124.2 ps       +28.1 ps    +670.7 ps       +40.3 ps
-south ``result[0]``/D      +133.2 ps       +48.7 ps    +76.4 ps        +57.9 ps
-south ``result[7]``/D      +154.1 ps       +28.2 ps    +639.9 ps       +33.6 ps
-node 0 byte bit 0/D        +1,949.3 ps     +81.6 ps    +1,917.5 ps     +52.3 ps
-node 0 byte bit 1/D        +1,924.4 ps     +80.6 ps    +1,897.7 ps     +55.7 ps
+south ``result[0]``/D      +133.2 ps       +48.7 ps    +76.4 ps        +58.0 ps
+south ``result[7]``/D      +154.1 ps       +28.2 ps    +639.7 ps       +33.6 ps
+node 0 byte bit 0/D        +1,949.3 ps     +81.6 ps    +1,917.4 ps     +53.2 ps
+node 0 byte bit 1/D        +1,924.4 ps     +80.6 ps    +1,897.7 ps     +56.6 ps
 whole top                  +15.1 ps        +5.7 ps     +15.2 ps        +5.7 ps
 =========================  ==============  ==========  ==============  ==========
 

@@ -276,9 +276,8 @@ failures = [f"DRC of {side} chunk {number + 1} exited {status}" for (side, numbe
 
 
 # Markers
-# Flat mode puts every item in the top cell. Items in subcells, as deep
-# mode writes them, are carried up through their references, so a marker is
-# always compared by its box in the top.
+# Items in subcells are placed at every placement of their cell in the
+# clip, so a marker is always compared by its box in the top.
 def read_markers(side, number, markers):
     path = report_of(side, number)
     database = pya.ReportDatabase("")
@@ -295,18 +294,19 @@ def read_markers(side, number, markers):
         say(f"drc-windows: the report {path} has no rule")
         return False
 
-    placements = {}
-
-    def to_top(cell_id):
-        if cell_id not in placements:
-            cell = database.cell_by_id(cell_id)
-            references = list(cell.each_reference())
-            if not references:
-                placements[cell_id] = [pya.DCplxTrans()]
-            else:
-                placements[cell_id] = [parent * reference.trans for reference in references
-                                       for parent in to_top(reference.parent_cell_id)]
-        return placements[cell_id]
+    # Every placement of each cell in the clip, by name. The report keeps
+    # only one sample placement of a cell, which differs between the two
+    # clips, so it cannot place the markers.
+    layout = pya.Layout()
+    layout.read(clip_files[(side, number)])
+    top = layout.cell(f"{settings['top']}_windows")
+    placements = {top.name: [pya.DCplxTrans()]}
+    for cell_index in layout.each_cell_top_down():
+        cell = layout.cell(cell_index)
+        for parent in placements.get(cell.name, []):
+            for instance in cell.each_inst():
+                for member in instance.cell_inst.each_cplx_trans():
+                    placements.setdefault(instance.cell.name, []).append(parent * member.to_itrans(layout.dbu))
 
     for category in database.each_category():
         markers.setdefault(category.name(), [])
@@ -322,7 +322,12 @@ def read_markers(side, number, markers):
             else:
                 say(f"drc-windows: the report {path} has an item of rule {rule} that is not a shape: {value}")
                 return False
-        for transformation in to_top(item.cell_id()):
+        cell = database.cell_by_id(item.cell_id())
+        name = cell.layout_name() or cell.name()
+        if name not in placements:
+            say(f"drc-windows: the report {path} has markers in cell {name}, which the clip does not place")
+            return False
+        for transformation in placements[name]:
             markers[rule].append(transformation * box)
     return True
 
