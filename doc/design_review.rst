@@ -349,8 +349,8 @@ set, flow and hand-off scripts) found cases F8 to F10, and a reading of the
 plan for revision 3 against the same project found M1 to M5 in the plan
 itself. The same reading worked the gate-level rewrite of the underflow
 through every case and found it exact. Revision 3 holds all eight fixes,
-and run top-r3-2 covers them (run record "Revision 3 top: metal-only
-functional change").
+and run top-r3-2 covers all but M5 (run record "Revision 3 top:
+metal-only functional change").
 
 .. list-table::
    :header-rows: 1
@@ -442,5 +442,7 @@ functional change").
      - Revision 3's function checks run in CI beside revision 1's. A build
        with ``--record`` comes before the clean release build.
      - CI, 19 of 19 steps (run record "Revision 3 function
-       verification"). ``signoff run signoff/lmu_top_r3.toml --record``
-       on run top-r3-2 wrote revision 3's rows of runs/signoff.csv.
+       verification"). Not yet covered for the record: the ``--record``
+       run of top-r3-2 came before the rebuilt slice's own sign-off, so its
+       power left out the slices, and its rows were not kept. ``make
+       signoff`` signs off the slices before the tops.

@@ -225,8 +225,40 @@ The splice now reads the four deltas from the wire's own entries and
 compares every entry of each copy with its scratch route; the figures above
 are from the rebuild, whose timing is unchanged.
 
+Sign-off
+--------
+
+``signoff run signoff/lmu_top_r3.toml -j 8 --record`` on this build passed
+29 checks and failed one:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 790 s
+   PASS  frozen       18 of 18 items passed, 175 s
+   PASS  equiv        6 of 6 items passed, 733 s
+   PASS  electrical   13 of 13 items passed, 124 s
+   PASS  slack        30 of 30 items passed, 128 s
+   PASS  lvs          7 of 7 items passed, 1077 s
+   PASS  drc          3 of 3 items passed, 3428 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lmu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL lmu_top_r3 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+The build folder was new, and the rebuilt revision 2 slice had not yet had
+its own sign-off. ``signoff run signoff/lmu_slice_r2.toml`` then passed (30
+checks, ``record`` within 2% of release 1.1's rows), and a run of
+``lmu_top_r3`` with ``--only levels`` passed. The missing slice report also
+left the slices out of the power figure (23.1 mW, the top's own cells), so
+the rows that ``--record`` wrote were not kept. A full run after the
+slice's was started and stopped for the same reason, and the full sign-off
+of revision 3 is still to run.
+
 Not done in this run
 --------------------
 
-Sign-off of ``lmu_top_r3``, the mask list, flat timing, the scan shift and
-measure on revision 3 are recorded where they ran (``runs/index.rst``).
+The full sign-off of ``lmu_top_r3`` after its slice's, with ``--record``.
+The windows DRC (``make drc-windows-r3``) first reported 140 new V7
+markers, which came from the check's own placement of markers (the report
+keeps one sample placement of a via cell, and the two sides sampled
+different ones); the check was corrected and run again (runs/index.rst).
+The other checks on revision 3 are in runs/revision3-flat-timing.rst.

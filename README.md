@@ -8,7 +8,11 @@ hardened slices (`lmu_slice`, 6 lanes and 3 SRAMs of 256 x 64 each) sit in two
 rows around a spine that holds the top level (`lmu_top`): the sequencer, the
 activation skew, the weight pipeline, two finalizers, the result FIFO and
 node 0 of the register ring. Revision 1 runs at 1.10 GHz, and revision 2
-reaches 1.15 GHz by timing ECO on revision 1's routed databases.
+reaches 1.15 GHz by timing ECO on revision 1's routed databases. Revision 3
+changes revision 2's top in metal and vias only, with its spare cells: an
+underflow of a nonzero total returns the smallest code with its sign
+(0x01 or 0x81) instead of 0x00, and register 4 of ring node 0 reads the
+revision, 3.
 
 ![Routed top with its eight slices (run top-13)](runs/pictures/lmu_top_routed.png)
 
@@ -19,6 +23,35 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 [runs/](runs/).
 
 ## Status
+
+**Revision 3 (release 1.2) is built and checked, not yet released.** Run
+top-r3-2 (flow of 0a1b4c8, from revision 2's database rebuilt from an
+empty build folder) takes 17 of the top's 274 spare cells and reroutes 38
+nets on M2 to M4, and only M1 to M4 and V1 to V3 differ from revision 2's
+GDS (runs/revision3-eco.rst, runs/revision3-flat-timing.rst):
+
+| check on revision 3 | result |
+|---|---|
+| `signoff run signoff/lmu_top_r3.toml --record` | **SIGNOFF FAIL**: 29 passed (routing, drc, lvs, equiv 6 of 6, frozen 18 of 18, slack 30 of 30, electrical 13 of 13, bench, coverage, mutants, gatesim among them); failed `levels` alone, because the rebuilt revision 2 slice's own sign-off had not yet run. SS setup +15.2 ps, FF hold +5.7 ps |
+| `signoff run signoff/lmu_slice_r2.toml`, after it | **SIGNOFF PASS** (30 checks, `record` within 2%): setup +20.1 ps, hold +10.4 ps |
+| `--only levels` of `lmu_top_r3` after the slice's run | PASS (partial run, not a verdict) |
+| flat timing, revision 3 top with revision 2's slices | 10 of 10: func setup +9.3 ps SS, hold +5.7 ps FF, shift hold +5.7 ps, insertion 419.4 ps, skew 55.9 ps |
+| finalizers' output stage and node 0 (SS setup / FF hold) | north `result[0]` +40.4 / +40.0 ps, south +76.4 / +58.0 ps, sign to `result[7]` hold +40.3 and +33.6 ps, node 0 +1,917.4 / +53.2 ps |
+| mask list (`make mask-list-r3`) | M1, M2, M3, M4, V1, V2, V3 differ; no base layer; a moved cell is rejected |
+| scan shift, floorplan check, measure, hand-off SDC | 16 of 16 chains; 0 of 8 failed; 0 failed, 257 spares left; 0 of 84 failed |
+| function on the patched RTL (CI and sign-off) | bench 15 of 15, lines 100% and branches 99.5%, mutants killed, cross-checks of both benches fail as they must |
+
+Revision 3 is therefore not signed off in this commit: its verdict stands
+at FAIL until a full run after the slice's passes. The same missing slice
+report left the slices out of that run's power (23.1 mW, the top's own
+cells, against 254.7 mW for revision 2), so the 15 rows that its
+`--record` wrote were taken out of runs/signoff.csv again: revision 3's
+rows must come from a `--record` run after the slice's sign-off, before
+the release build. A second full run was started after the slice's and
+stopped when the power row showed this. The flow since a36ddde
+routes with smaller keep-outs and fails on any marker of the scratch
+router; it routed clean in a trial folder and has not been signed off.
+Release 1.2 needs `make signoff` from an empty build folder on its commit.
 
 **Release 1.1 is commit 96bb562.** `make signoff` ran on it in a fresh
 clone with an empty build folder, from 04:37 to 07:48 UTC on 2026-12-24
@@ -61,13 +94,13 @@ scan check, measurements (spares counted by region), flat timing of both
 levels linked for both revisions, `make handoff`, and the hand-off SDC
 check (0 of 84 checks failed for each revision; both bad copies rejected).
 
-| flat timing (`scripts/flat_sta.tcl`) | revision 1 | revision 2 |
-|---|---|---|
-| func setup SS / FF | +12.7 / +155.7 ps | +9.3 / +134.5 ps |
-| func hold SS / FF | +25.1 / +5.7 ps | +25.1 / +5.7 ps |
-| shift setup SS / FF | +4,078.3 / +4,322.1 ps | +4,078.3 / +4,322.1 ps |
-| shift hold SS / FF | +25.1 / +5.7 ps | +25.1 / +5.7 ps |
-| insertion / skew at SS | 419.4 / 55.9 ps | 419.4 / 55.9 ps |
+| flat timing (`scripts/flat_sta.tcl`) | revision 1 | revision 2 | revision 3 (top-r3-2) |
+|---|---|---|---|
+| func setup SS / FF | +12.7 / +155.7 ps | +9.3 / +134.5 ps | +9.3 / +136.6 ps |
+| func hold SS / FF | +25.1 / +5.7 ps | +25.1 / +5.7 ps | +25.1 / +5.7 ps |
+| shift setup SS / FF | +4,078.3 / +4,322.1 ps | +4,078.3 / +4,322.1 ps | +4,078.5 / +4,322.4 ps |
+| shift hold SS / FF | +25.1 / +5.7 ps | +25.1 / +5.7 ps | +25.1 / +5.7 ps |
+| insertion / skew at SS | 419.4 / 55.9 ps | 419.4 / 55.9 ps | 419.4 / 55.9 ps |
 
 Margins that moved against release 1.0, all within their limits: top
 setup +21.8 to +16.0 ps and hold +7.1 to +5.7 ps (a new top placement on
@@ -77,8 +110,8 @@ and +15.2 to +9.3 ps (r2); insertion 411.0 to 419.4 ps and skew 48.3 to
 55.9 ps (they rose with the spare cells' builds; not broken down further).
 The top's worst slew pin stands at 318.3 ps against the 320 ps limit.
 
-Open: nothing stands in
-signoff/pending. Known weaknesses are listed in doc/verification.rst ("Not
+Open: revision 3's full sign-off after its slice's (above) and the
+release 1.2 run; nothing stands in signoff/pending. Known weaknesses are listed in doc/verification.rst ("Not
 run") and in the run records; the weightiest are that sign-off's DRC deck
 reads a draw of windows (275 of the top's 1,372 in this run) and that
 every power and IR figure rests on the SRAM's typical view.
@@ -129,14 +162,16 @@ Nothing of the kit is copied here.
 
 ## Use
 
-    make test        # what CI runs (about 15 minutes)
+    make test        # what CI runs (about 14 minutes with a flow running beside it)
     make slice       # slice to GDS and its abstract, into build/lmu_slice
     make top         # top to GDS on the slice's views, into build/lmu_top
     make slice-r2    # revision 2 of the slice: ECO rounds at 869.5 ps, into build/lmu_slice_r2
     make top-r2      # revision 2 of the top on revision 2's slice views, into build/lmu_top_r2
-    make handoff     # GDS, netlists, slice abstract, SPEF and SDC of both revisions, into build/handoff
+    make top-r3      # revision 3: the metal-only change on revision 2's top, into build/lmu_top_r3
+    make top-r3-synth  # synthesis of the patched RTL, which sign-off's equivalence proves the change against
+    make handoff     # GDS, netlists, slice abstract, SPEF and SDC of the three revisions (and revision 3's mask list), into build/handoff
     make handoff-sdc-check  # each hand-off SDC read alone in sta, port slacks against the project's timing
-    make signoff     # both levels from scratch, sign-off and own scripts (hours)
+    make signoff     # both levels of the three revisions from scratch, sign-off and own scripts (hours)
 
 Own measurements on the final databases: `make flat-sta` (flat timing,
 insertion and skew of the unit), `make trial-timing` (both levels at
@@ -147,6 +182,14 @@ doc/integration.rst), `make scan-shift`, `make xcheck` and
 timing). Each was seen to fail on a bad input, and all but `size-by-unit`
 and `pin-map` keep a make target for it (`flat-sta-self-test`, `trial-timing-bad`, `measure-bad`,
 `scan-shift-bad`, `xcheck-bad`, `handoff-sdc-check-bad`).
+
+Revision 3 has its own: `make revision3-cross-check`, `revision3-mutants`
+and `revision3-xcheck` (function on the patched RTL under build/revision3),
+`flat-sta-r3`, `scan-shift-r3`, `floorplan-check-r3`, `measure-r3`,
+`mask-list-r3` (layer-by-layer XOR against revision 2's GDS) and
+`drc-windows-r3` (the kit's deck on the change's windows of both tops,
+failing on any marker that revision 3 adds), each with a bad-input target
+(`-bad`), and `handoff-sdc-check-r3`.
 
 `build/` is a scratch folder and is never committed. Every result can be
 rebuilt from the committed files, and a stage is redone when the content of
