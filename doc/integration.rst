@@ -4,8 +4,8 @@ LMU integration notes
 The LMU is delivered as one hard block, ``lmu_top``, with its eight slices
 already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
-"LMU interface". Revisions 1 and 2 are signed off at both levels in release
-1.0. Revision 3 is not yet signed off. The figures that rest on estimates are
+"LMU interface". Revisions 1 and 2 are signed off at both levels in
+release 1.1. Revision 3 is not yet signed off. The figures that rest on estimates are
 marked so.
 
 Clocks and resets
@@ -161,9 +161,11 @@ sign-off's, from ``make signoff`` on 31ad24d (release 1.0).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions into
-``build/handoff/revision1`` and ``build/handoff/revision2``; they are built, not
-committed. Each folder holds:
+``make handoff`` writes the views of the three revisions into
+``build/handoff/revision1`` to ``build/handoff/revision3``; they are built,
+not committed. Revision 3's slice views are revision 2's, and its folder
+also holds ``mask_list.txt``, the GDS layers that differ from revision 2's
+top with their shape counts. Each folder holds:
 
 =====================  ======================================================
 view                   content

@@ -6,6 +6,25 @@ commit, not by tag: a clone of main does not carry the tags of the working
 repository, so a tag name would point at nothing there. The run records
 named below hold the tools' own lines.
 
+Release 1.2 (not yet released)
+------------------------------
+
+Release 1.2 adds revision 3, a metal-only functional change on revision
+2's top with release 1.1's spare cells: an underflow of a nonzero total
+returns ``{s, 1}`` (0x01 or 0x81) instead of 0x00, and register 4 of ring
+node 0 is REVISION and reads 3 (doc/spec.rst, "Revisions"). Revisions 1 and
+2 build as released. The RTL, model and testbench changes are patches
+under ``eco/revision3/``, applied to copies in the build folder.
+
+It has no commit yet. Run top-r3-2 (flow of 0a1b4c8) built revision 3 with
+17 spare cells and 38 rerouted nets, changed only M1 to M4 and V1 to V3,
+and passed every own check. Its sign-off failed only ``levels``, since the
+rebuilt slice's own sign-off had not yet run, and its recorded figures were
+withdrawn because its power left out the slices. The release needs a full
+``signoff run signoff/lmu_top_r3.toml --record`` after the slice's, then
+``make signoff`` from an empty build folder on the release commit
+(runs/revision3-eco.rst).
+
 Release 1.1
 -----------
 

@@ -597,6 +597,36 @@ specification's) and, after the slash, the placed or routed one.
      - 30,963
      - not measured
      - revision2-top.rst
+   * - top-r3-1
+     - revision 3 on revision 2's top-13 database: 17 spares, 38 nets
+       routed on M2 to M4 in a scratch session and spliced back; sign-off
+       routing failed on 2 corner-spacing markers that the scratch router
+       had not reported
+     - GDS
+     - +15.2 (869.5 ps)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 (2 at sign-off)
+     - 4,374
+     - 30,963
+     - not measured
+     - revision3-eco.rst
+   * - top-r3-2
+     - as top-r3-1, routed in passes checked by the router's own check on
+       the spliced database (3 passes), on revision 2 rebuilt from an empty
+       build; sign-off 29 passed, ``levels`` failed (slice's own run not
+       yet made); flat timing 10 of 10; mask list M1 to M4, V1 to V3
+     - GDS
+     - +15.2 (869.5 ps)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 4,374
+     - 30,963
+     - not measured
+     - revision3-eco.rst, revision3-flat-timing.rst
 
 Records of measurements and probes on the databases above, with no run of
 the flow of their own:

@@ -120,32 +120,33 @@ every power and IR figure rests on the SRAM's typical view.
 
 Every figure below comes from the release 1.1 build (runs slice-13,
 top-13 and their revision 2; flow as on commit 5cd3a00), unless a row
-names another run.
+names another run. Revision 3's column is run top-r3-2 (flow of 0a1b4c8),
+whose sign-off has not yet passed.
 
-| target (the specification's) | revision 1 | revision 2 | measured by |
-|---|---|---|---|
-| core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +21.0 ps, top +16.0 ps; flat +12.7 ps | slice +20.1 ps, top +15.2 ps; flat +9.3 ps | sign-off slack, `scripts/flat_sta.tcl` |
-| hold 8 ps uncertainty, at SS and FF | slice +12.9 ps, top +5.7 ps, flat +5.7 ps (FF) | slice +10.4 ps, top +5.7 ps, flat +5.7 ps (FF) | sign-off slack, flat timing |
-| SS at 0.63 V, 100 C, 5% OCV; setup uncertainty 3% (27.3 ps) | every check at SS with these | same, 27.3 ps kept | sign-off corners |
-| ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,078.3 ps, hold +5.7 ps | same | sign-off slack, crossings; flat timing |
-| input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels; hand-off SDC check 0 of 84 failed | met; 0 of 84 failed | sign-off slack (port budgets), `make handoff-sdc-check` |
-| modes functional and scan shift; full scan, clock gating | 16 chains of 2,056 or 2,057, all pass shift; gates per lane, SRAM and finalizer | flavour swaps only, equivalent by sign-off; shift simulated on revision 1 | `scripts/scan_shift.sh`, sign-off structure |
-| outline: two rows of four slices around a spine | 482.814 x 272.430 um die | frozen | floorplan check |
-| slice utilization 52% | 51.8% at floorplan, 54.8% routed (spares included) | frozen | floorplan check |
-| channels at most 12 um | 12.0 um | frozen | floorplan check |
-| pins: activations and weights west, results east, clock and ring north middle | as specified (doc/integration.rst, "Pin map") | frozen | floorplan check, `scripts/pin_map.tcl` |
-| layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | sign-off routing |
-| insertion at most 595 ps, skew at most 100 ps | 419.4 ps, 55.9 ps (flat, SS) | 419.4 ps, 55.9 ps | flat timing |
-| SLVT at most 25% per level | slice 2 cells (0.01%), top 56 (0.18%, the `scan_in` wires) | slice 144 (0.46%), top 76 (0.25%) | sign-off, `scripts/measure.tcl` |
-| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.48%, top 1.26% (estimates) | slice 0.50%, top 1.30% (estimates) | sign-off ir |
-| at most 17 cycles from last activation to first result | 16 | 16 | sign-off bench |
-| 4 products per lane per cycle | 4.0 (workload run) | 4.0 | sign-off bench |
-| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.06%; equiv and frozen pass | sign-off frozen, equiv, goals |
-| about 230,000 placed cells | 279,747 (8 x 31,098 + 30,963), 1.22 times, spares included | unchanged | `scripts/size_by_unit.tcl`, `scripts/measure.tcl` |
-| 32 SRAM macros | 24, 3 a slice | unchanged | |
-| coverage (lines and branches) | top 100% / 99.5%, slice 100% / 100% | same RTL | sign-off coverage |
-| no unknown control output after reset | pass | same RTL | `scripts/xcheck.sh` |
-| spare cells for metal-only fixes | slice 288 (0.93%), top 274 (0.88%), 8 scan flip-flops each | untouched | `scripts/measure.tcl` |
+| target (the specification's) | revision 1 | revision 2 | revision 3 (top-r3-2, not from a release run) | measured by |
+|---|---|---|---|---|
+| core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +21.0 ps, top +16.0 ps; flat +12.7 ps | slice +20.1 ps, top +15.2 ps; flat +9.3 ps | top +15.2 ps; flat +9.3 ps; slice is revision 2's | sign-off slack, `scripts/flat_sta.tcl` |
+| hold 8 ps uncertainty, at SS and FF | slice +12.9 ps, top +5.7 ps, flat +5.7 ps (FF) | slice +10.4 ps, top +5.7 ps, flat +5.7 ps (FF) | top +5.7 ps, flat +5.7 ps (FF) | sign-off slack, flat timing |
+| SS at 0.63 V, 100 C, 5% OCV; setup uncertainty 3% (27.3 ps) | every check at SS with these | same, 27.3 ps kept | same, 27.3 ps kept | sign-off corners |
+| ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,078.3 ps, hold +5.7 ps | same | same; flat shift setup +4,078.5 ps, hold +5.7 ps | sign-off slack, crossings; flat timing |
+| input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels; hand-off SDC check 0 of 84 failed | met; 0 of 84 failed | 0 of 84 failed | sign-off slack (port budgets), `make handoff-sdc-check` |
+| modes functional and scan shift; full scan, clock gating | 16 chains of 2,056 or 2,057, all pass shift; gates per lane, SRAM and finalizer | flavour swaps only, equivalent by sign-off; shift simulated on revision 1 | 16 chains pass shift on revision 3's netlist; no chain restitched | `scripts/scan_shift.sh`, sign-off structure |
+| outline: two rows of four slices around a spine | 482.814 x 272.430 um die | frozen | frozen (sign-off frozen: base layers, placement, pins, outline) | floorplan check |
+| slice utilization 52% | 51.8% at floorplan, 54.8% routed (spares included) | frozen | frozen | floorplan check |
+| channels at most 12 um | 12.0 um | frozen | frozen | floorplan check |
+| pins: activations and weights west, results east, clock and ring north middle | as specified (doc/integration.rst, "Pin map") | frozen | frozen | floorplan check, `scripts/pin_map.tcl` |
+| layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | new wires on M2 to M4 only; mask list M1 to M4, V1 to V3 | sign-off routing |
+| insertion at most 595 ps, skew at most 100 ps | 419.4 ps, 55.9 ps (flat, SS) | 419.4 ps, 55.9 ps | 419.4 ps, 55.9 ps | flat timing |
+| SLVT at most 25% per level | slice 2 cells (0.01%), top 56 (0.18%, the `scan_in` wires) | slice 144 (0.46%), top 76 (0.25%) | top 76 (0.25%), unchanged | sign-off, `scripts/measure.tcl` |
+| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.48%, top 1.26% (estimates) | slice 0.50%, top 1.30% (estimates) | not measured: the run's power lacked the slices | sign-off ir |
+| at most 17 cycles from last activation to first result | 16 | 16 | 16 (directed and workload runs of the patched bench) | sign-off bench |
+| 4 products per lane per cycle | 4.0 (workload run) | 4.0 | 4.0 | sign-off bench |
+| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.06%; equiv and frozen pass | no cell added, removed or resized; 17 spares connected; equiv 6 of 6 against the patched RTL | sign-off frozen, equiv, goals |
+| about 230,000 placed cells | 279,747 (8 x 31,098 + 30,963), 1.22 times, spares included | unchanged | unchanged | `scripts/size_by_unit.tcl`, `scripts/measure.tcl` |
+| 32 SRAM macros | 24, 3 a slice | unchanged | unchanged | |
+| coverage (lines and branches) | top 100% / 99.5%, slice 100% / 100% | same RTL | top 100% / 99.5% on the patched RTL | sign-off coverage |
+| no unknown control output after reset | pass | same RTL | pass on the patched RTL | `scripts/xcheck.sh` |
+| spare cells for metal-only fixes | slice 288 (0.93%), top 274 (0.88%), 8 scan flip-flops each | untouched | top 17 used, 257 left | `scripts/measure.tcl` |
 
 The cell count and the SRAM count differ from the requirements' estimates
 because 6 lanes per slice, the nearest accepted setting, came nearest the
