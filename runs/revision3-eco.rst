@@ -260,5 +260,6 @@ The full sign-off of ``lmu_top_r3`` after its slice's, with ``--record``.
 The windows DRC (``make drc-windows-r3``) first reported 140 new V7
 markers, which came from the check's own placement of markers (the report
 keeps one sample placement of a via cell, and the two sides sampled
-different ones); the check was corrected and run again (runs/index.rst).
+different ones); corrected, it found no new marker in either window
+(runs/revision3-flat-timing.rst).
 The other checks on revision 3 are in runs/revision3-flat-timing.rst.

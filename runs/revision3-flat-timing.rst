@@ -63,6 +63,9 @@ measure                         0 failed; spares used 17 of 274, left 257:
 mask list                       PASS: M1, M2, M3, M4, V1, V2, V3 differ;
                                 no base layer differs (184 s)
 mask list, one cell moved       rejected: 15 base layers differ
+windows DRC (kit's deck on      PASS: no marker that revision 2 lacks in
+both tops' change windows)      the 2 windows (593.3 um2), 551 s
+windows DRC, planted M2 shape   rejected: 1 new M2.S.1 marker
 hand-off                        20 views with the mask list
 hand-off SDC check              0 of 84 checks failed
 ==============================  ===========================================

@@ -38,6 +38,7 @@ GDS (runs/revision3-eco.rst, runs/revision3-flat-timing.rst):
 | flat timing, revision 3 top with revision 2's slices | 10 of 10: func setup +9.3 ps SS, hold +5.7 ps FF, shift hold +5.7 ps, insertion 419.4 ps, skew 55.9 ps |
 | finalizers' output stage and node 0 (SS setup / FF hold) | north `result[0]` +40.4 / +40.0 ps, south +76.4 / +58.0 ps, sign to `result[7]` hold +40.3 and +33.6 ps, node 0 +1,917.4 / +53.2 ps |
 | mask list (`make mask-list-r3`) | M1, M2, M3, M4, V1, V2, V3 differ; no base layer; a moved cell is rejected |
+| windows DRC (`make drc-windows-r3`), the kit's deck on both tops around the change | no marker that revision 2 lacks; a planted M2 shape is rejected |
 | scan shift, floorplan check, measure, hand-off SDC | 16 of 16 chains; 0 of 8 failed; 0 failed, 257 spares left; 0 of 84 failed |
 | function on the patched RTL (CI and sign-off) | bench 15 of 15, lines 100% and branches 99.5%, mutants killed, cross-checks of both benches fail as they must |
 
@@ -163,7 +164,7 @@ Nothing of the kit is copied here.
 
 ## Use
 
-    make test        # what CI runs (about 14 minutes with a flow running beside it)
+    make test        # what CI runs (19 steps, 11 to 14 minutes here)
     make slice       # slice to GDS and its abstract, into build/lmu_slice
     make top         # top to GDS on the slice's views, into build/lmu_top
     make slice-r2    # revision 2 of the slice: ECO rounds at 869.5 ps, into build/lmu_slice_r2
