@@ -349,8 +349,8 @@ set, flow and hand-off scripts) found cases F8 to F10, and a reading of the
 plan for revision 3 against the same project found M1 to M5 in the plan
 itself. The same reading worked the gate-level rewrite of the underflow
 through every case and found it exact. Revision 3 holds all eight fixes,
-and run top-r3-2 covers all but M5 (run record "Revision 3 top:
-metal-only functional change").
+and run top-r3-3 and its ``--record`` sign-off cover them (run record
+"Revision 3 top: metal-only functional change").
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,10 @@ metal-only functional change").
      - Revision 3's function checks run in CI beside revision 1's. A build
        with ``--record`` comes before the clean release build.
      - CI, 19 of 19 steps (run record "Revision 3 function
-       verification"). Not yet covered for the record: the ``--record``
-       run of top-r3-2 came before the rebuilt slice's own sign-off, so its
-       power left out the slices, and its rows were not kept. ``make
-       signoff`` signs off the slices before the tops.
+       verification"). The ``--record`` sign-off of run top-r3-3, after
+       the rebuilt slice's own, passed and wrote revision 3's rows of
+       runs/signoff.csv (254.72 mW, the slices counted). The earlier
+       ``--record`` run of top-r3-2 came before the slice's own sign-off,
+       failed ``levels`` and left the slices out of its power, and its rows
+       were not kept. ``make signoff`` signs off the slices before the
+       tops.

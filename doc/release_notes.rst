@@ -16,14 +16,14 @@ node 0 is REVISION and reads 3 (doc/spec.rst, "Revisions"). Revisions 1 and
 2 build as released. The RTL, model and testbench changes are patches
 under ``eco/revision3/``, applied to copies in the build folder.
 
-It has no commit yet. Run top-r3-2 (flow of 0a1b4c8) built revision 3 with
-17 spare cells and 38 rerouted nets, changed only M1 to M4 and V1 to V3,
-and passed every own check. Its sign-off failed only ``levels``, since the
-rebuilt slice's own sign-off had not yet run, and its recorded figures were
-withdrawn because its power left out the slices. The release needs a full
-``signoff run signoff/lmu_top_r3.toml --record`` after the slice's, then
-``make signoff`` from an empty build folder on the release commit
-(runs/revision3-eco.rst).
+It has no commit yet. Run top-r3-3 (flow of a36ddde) built revision 3 with
+17 spare cells and 38 changed nets, 36 of them routed on M2 to M4 in three
+checked passes with 0 router markers, changed only M1 to M4 and V1 to V3,
+and passed every own check. ``signoff run signoff/lmu_top_r3.toml
+--record`` on it, after the rebuilt slice's own sign-off, gave SIGNOFF PASS
+(30 checks; SS setup +15.2 ps, FF hold +5.7 ps, 254.72 mW) and wrote
+revision 3's rows of runs/signoff.csv. The release needs ``make signoff``
+from an empty build folder on the release commit (runs/revision3-eco.rst).
 
 Release 1.1
 -----------

@@ -627,6 +627,21 @@ specification's) and, after the slash, the placed or routed one.
      - 30,963
      - not measured
      - revision3-eco.rst, revision3-flat-timing.rst
+   * - top-r3-3
+     - as top-r3-2 with keep-outs at the marker's own box (flow of
+       a36ddde): 3 passes, every scratch route at 0 markers; SIGNOFF PASS
+       (30 checks, ``--record``, 254.72 mW); flat timing 10 of 10; mask
+       list M1 to M4, V1 to V3
+     - GDS
+     - +15.2 (869.5 ps)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 4,374
+     - 30,963
+     - not measured
+     - revision3-eco.rst, revision3-flat-timing.rst
 
 Records of measurements and probes on the databases above, with no run of
 the flow of their own:

@@ -5,9 +5,12 @@ Revision 3 changes the function of revision 2's top with spare cells and
 new wires only (``flow/revision3.mk``). The start is revision 2's final top
 with its fill (``build/lmu_top_r2/final.odb``, copied as ``revision2.odb``).
 No cell moves, changes master or is added or removed. The figures below are
-from run top-r3-2: ``make top-r3`` with the flow of 0a1b4c8, on revision 2's
+from run top-r3-3: ``make top-r3`` with the flow of a36ddde, on revision 2's
 database rebuilt from an empty build folder on 2026-12-24 (its round report
-equals release 1.1's: SS setup +15.1 ps, FF hold +5.7 ps).
+equals release 1.1's: SS setup +15.1 ps, FF hold +5.7 ps). Run top-r3-2 (flow
+of 0a1b4c8) made the same edit on the same database and differs only in its
+routing obstructions (section "Routing"); where its figures differ, they are
+named.
 
 Stages
 ------
@@ -17,10 +20,10 @@ stage               script                                 run time
 ==================  =====================================  ==========
 probe_revision2     ``scripts/revision3_probe.tcl``        73 s
 eco                 ``flow/revision3_eco.tcl``             7 s
-route               ``flow/revision3_route.sh``, 3 passes  1,372 s
-final               ``flow/revision3_final.tcl``           38 s
-gds                 ``flow/stream.py``                     16 s
-probe_final         ``scripts/revision3_probe.tcl``        79 s
+route               ``flow/revision3_route.sh``, 3 passes  342 s
+final               ``flow/revision3_final.tcl``           35 s
+gds                 ``flow/stream.py``                     14 s
+probe_final         ``scripts/revision3_probe.tcl``        64 s
 ==================  =====================================  ==========
 
 A pass of the route stage routes the changed nets in a scratch session
@@ -106,11 +109,14 @@ try    patch and spares                     markers  SS WNS    bit 0 setup N / S
 2      clear taps, near clusters            0        +14.8 ps  +18.9 / +90.0 ps
 3      as 2, north first, XNOR2 inverter    0        +15.2 ps  +38.9 / +75.3 ps
 4      as 3, new wires on M2 to M4 only     0 (2)    +15.2 ps  +40.4 / +76.4 ps
-5      as 4, routed in checked passes       0 (0)    +15.2 ps  +40.4 / +76.4 ps
+5      as 4, routed in checked passes       2 (0)    +15.2 ps  +40.4 / +76.4 ps
+6      as 5, keep-out at the marker's box   0 (0)    +15.2 ps  +40.4 / +76.4 ps
 =====  ===================================  =======  ========  ===================
 
-The markers column gives the scratch router's count and, in brackets, the
-count that the router's check found on the spliced database.
+The markers column gives the scratch router's count at the end of the last
+pass and, in brackets, the count that the router's check found on the
+spliced database. Tries 1 to 4 were builds of the first session on
+revision 2's database; try 5 is run top-r3-2 and try 6 is run top-r3-3.
 
 Try 1 built bit 0 from ``r[6:0] == 0`` with the D nets of bits 1 to 6 and
 took the finalizers' own clusters, 34 to 90 um away. Try 2 tapped the
@@ -128,7 +134,7 @@ and more away.
 
 Try 4 ended with no marker in the scratch session, but sign-off's routing
 check found two corner-spacing markers in its database, and try 5 adds the
-check below. Try 5 is the build.
+check below. Try 6 is the build.
 
 Routing
 -------
@@ -146,7 +152,7 @@ net ``_01384_`` (``!address[2]``) and the held net ``_07807_`` on M2, the
 other between two new nets, ``_07062_`` and ``revision3_south_zero``, on M3.
 Held nets are special in the scratch session, which explains the first
 miss. The second lies between two nets that the scratch router routed
-itself, and we did not find why its own markers left it out.
+itself; why its own markers left it out was not found.
 
 Each pass therefore runs the router's check (``drt::check_drc``) on the
 spliced database, where every net is an ordinary routed net again, in
@@ -155,46 +161,56 @@ marker that names a changed net becomes an obstruction on its layer in the
 next pass's scratch session. Markers that name no changed net are listed
 and left, since they lie in revision 2's wires.
 
+Run top-r3-3's route stage (``build/lmu_top_r3/logs/route.log``; the
+router's iteration lines cut to their violation counts):
+
 ::
 
    revision3_route: pass 1
-   [INFO GRT-0018] Total wirelength: 310 um
-   [INFO DRT-0199]   Number of violations = 56.
-   [INFO DRT-0199]   Number of violations = 0.     (after 4 iterations)
+   revision3_route: 32096 nets held as special with 567711 shapes, 38 nets to route
+   revision3_route: 0 keep-outs from earlier checks
+   [INFO DRT-0199]   Number of violations = 56.   (then 4, 1, 0)
    revision3_check: box 1: Corner Spacing on M2 at (76.5230, 151.5960) - (76.5260, 151.6140), net:_01384_ net:_07807_
    revision3_check: box 2: Corner Spacing on M3 at (261.5220, 133.0370) - (261.5400, 133.0370), net:_07062_ net:revision3_south_zero
    revision3_check: box 2: not a changed net's: Lef58EolKeepOut on M2 at (285.3090, 139.7160) - (285.3180, 139.7340), net:_09445_
+   revision3_check: markers on changed nets 2
    revision3_route: pass 2
-   revision3_route: keep-out on M2 at 76487 151560 76562 151650
-   revision3_route: keep-out on M3 at 261486 133001 261576 133073
-   revision3_check: box 1: Corner Spacing on M2 at (76.5230, 151.5960) - (76.5260, 151.6140), net:_01384_ net:_07807_
+   revision3_route: keep-out on M2 at 76516 151596 76534 151614
+   revision3_route: keep-out on M3 at 261522 133028 261540 133046
+   [INFO DRT-0199]   Number of violations = 59.   (then 4, 1, 0)
+   revision3_check: box 1 (74.374 148.543 88.728 155.254 um): 0 markers, 0 on changed nets
+   revision3_check: box 2: Corner Spacing on M3 at (261.5580, 133.0370) - (261.5760, 133.0370), net:_07062_ net:revision3_south_zero
+   revision3_check: markers on changed nets 1
    revision3_route: pass 3
+   revision3_route: keep-out on M3 at 261558 133028 261576 133046
+   revision3_route: 3 keep-outs from earlier checks
+   [INFO DRT-0199]   Number of violations = 59.   (then 4, 1, 0)
+   revision3_check: box 2: not a changed net's: Lef58EolKeepOut on M2 at (285.3090, 139.7160) - (285.3180, 139.7340), net:_09445_
    revision3_check: markers on changed nets 0
    revision3_route: pass 3 clean
 
-The build's obstructions were the marker's box one pitch wider on each
-side. On M2 that reached 2 nm into the access via of ``_01384_`` on the pin
-of ``_21485_``, which the net cannot leave, so passes 2 and 3 of the scratch
-router ended at 2 shorts against the obstruction after 64 iterations
-(``revision3: router markers 2``, 2 Short, obstruction and ``_01384_``). The
-obstructions exist only in the scratch session, so the spliced database
-has no such short, and the check of pass 3 found none. In pass 3, with the
-M2 obstruction listed twice, the router took the access path of revision 2
-for ``_01384_``, and the check passed. The final stage of this build
-printed the two markers without failing.
+Pass 2 cleared the M2 marker. The M3 marker between ``_07062_`` and
+``revision3_south_zero`` moved one track east, where pass 3's third
+keep-out cleared it. Every scratch route of the three passes ended at 0
+markers after three iterations, and the final stage found 0 router markers.
 
-The flow since a36ddde makes the obstruction the marker's own box (at least
-one wire wide) and fails the route and final stages on any marker of the
-scratch router. In a trial folder from the same patched database it routed
-clean in three passes, each scratch route ending at 0 markers: pass 2
-cleared the M2 marker, the M3 marker moved by one track, and pass 3 cleared
-it. That flow has not yet been signed off; ``make signoff`` will build and
-sign off with it.
+The keep-out is the marker's own box, widened to at least one wire width.
+Run top-r3-2 made it one pitch wider on each side. On M2 that reached 2 nm
+into the access via of ``_01384_`` on the pin of ``_21485_``, which the net
+cannot leave, so passes 2 and 3 of its scratch router ended at 2 shorts
+against the obstruction after 64 iterations (``revision3: router markers
+2``, 2 Short, obstruction and ``_01384_``). The obstructions exist only in
+the scratch session, so its spliced database had no such short and its
+check of pass 3 found none; its final stage printed the two markers without
+failing. The flow of a36ddde fails the route and final stages on any marker
+of the scratch router, and run top-r3-3 is its first build in the main build
+folder.
 
 Two of the 38 nets hold only their driver (the old bit 7 nets of both
 finalizers, whose register D pins moved) and have no wire. The changed
-nets' wires total 266 um (M2 108 um, M3 112 um, M4 45 um) with 145 V1, 332
-V2 and 71 V3 cuts, and pin-access shapes on M1. The antenna check found 0
+nets' wires total 253 um (M2 107 um, M3 104 um, M4 41 um) with 145 V1, 329
+V2 and 67 V3 cuts, and pin-access shapes on M1 (run top-r3-2: 266 um, with
+145, 332 and 71 cuts). The antenna check found 0
 net violations.
 
 Timing after
@@ -207,8 +223,8 @@ north ``result[0]``/D      +112.6 ps       +47.9 ps    +40.4 ps        +40.0 ps
 north ``result[7]``/D      +124.2 ps       +28.1 ps    +670.7 ps       +40.3 ps
 south ``result[0]``/D      +133.2 ps       +48.7 ps    +76.4 ps        +58.0 ps
 south ``result[7]``/D      +154.1 ps       +28.2 ps    +639.7 ps       +33.6 ps
-node 0 byte bit 0/D        +1,949.3 ps     +81.6 ps    +1,917.4 ps     +53.2 ps
-node 0 byte bit 1/D        +1,924.4 ps     +80.6 ps    +1,897.7 ps     +56.6 ps
+node 0 byte bit 0/D        +1,949.3 ps     +81.6 ps    +1,917.5 ps     +52.4 ps
+node 0 byte bit 1/D        +1,924.4 ps     +80.6 ps    +1,897.7 ps     +55.8 ps
 whole top                  +15.1 ps        +5.7 ps     +15.2 ps        +5.7 ps
 =========================  ==============  ==========  ==============  ==========
 
@@ -228,38 +244,47 @@ are from the rebuild, whose timing is unchanged.
 Sign-off
 --------
 
-``signoff run signoff/lmu_top_r3.toml -j 8 --record`` on this build passed
-29 checks and failed one:
+``signoff run signoff/lmu_top_r3.toml -j 8 --record`` on run top-r3-3,
+after ``signoff run signoff/lmu_slice_r2.toml`` had passed on the same
+build folder (30 checks), ran from 21:35 to 22:40 UTC on 2026-12-24 and
+passed (signoff 1.6d; selected lines):
 
 .. code-block:: text
 
-   PASS  routing      6 of 6 items passed, 790 s
-   PASS  frozen       18 of 18 items passed, 175 s
-   PASS  equiv        6 of 6 items passed, 733 s
-   PASS  electrical   13 of 13 items passed, 124 s
-   PASS  slack        30 of 30 items passed, 128 s
-   PASS  lvs          7 of 7 items passed, 1077 s
-   PASS  drc          3 of 3 items passed, 3428 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail lmu_slice: no run of its own has judged this GDS; see 'signoff help levels'
-   SIGNOFF FAIL lmu_top_r3 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 157 s
+   PASS  slack        30 of 30 items passed, 177 s
+   PASS  frozen       18 of 18 items passed, 234 s
+   PASS  power        4 of 4 items passed, 822 s
+   PASS  equiv        6 of 6 items passed, 828 s
+   PASS  routing      6 of 6 items passed, 834 s
+   PASS  lvs          7 of 7 items passed, 1215 s
+   PASS  ir           2 of 2 items passed, 1317 s
+   PASS  drc          3 of 3 items passed, 3869 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+           note: each lmu_slice counts with the 28.96 mW of its own run
+   figures: ... power_mw=254.72 period_ns=0.8695 setup_slack_ns=0.015217 hold_slack_ns=0.005668 ...
+   SIGNOFF PASS lmu_top_r3: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The build folder was new, and the rebuilt revision 2 slice had not yet had
-its own sign-off. ``signoff run signoff/lmu_slice_r2.toml`` then passed (30
-checks, ``record`` within 2% of release 1.1's rows), and a run of
-``lmu_top_r3`` with ``--only levels`` passed. The missing slice report also
-left the slices out of the power figure (23.1 mW, the top's own cells), so
-the rows that ``--record`` wrote were not kept. A full run after the
-slice's was started and stopped for the same reason, and the full sign-off
-of revision 3 is still to run.
+Its ``--record`` wrote revision 3's 15 rows of runs/signoff.csv, against
+which the clean release build's ``record`` check compares. Power is
+254.72 mW, as revision 2's, with the slices counted; static IR drop is
+1.19% on VDD and 1.30% on VSS against the top's 2%.
+
+The first ``--record`` run, on run top-r3-2, came before the rebuilt
+revision 2 slice had its own sign-off: it passed 29 checks and failed
+``levels`` alone (``fail lmu_slice: no run of its own has judged this
+GDS``), and its power of 23.1 mW left the slices out, so its rows were
+not kept.
 
 Not done in this run
 --------------------
 
-The full sign-off of ``lmu_top_r3`` after its slice's, with ``--record``.
-The windows DRC (``make drc-windows-r3``) first reported 140 new V7
-markers, which came from the check's own placement of markers (the report
-keeps one sample placement of a via cell, and the two sides sampled
-different ones); corrected, it found no new marker in either window
-(runs/revision3-flat-timing.rst).
-The other checks on revision 3 are in runs/revision3-flat-timing.rst.
+The bad-input runs of the mask list and of the windows DRC ran on run
+top-r3-2, not on run top-r3-3; ``make signoff`` runs both. The windows DRC
+first reported 140 new V7 markers, which came from the check's own
+placement of markers (the report keeps one sample placement of a via cell,
+and the two sides sampled different ones); corrected, it found no new
+marker in either window (runs/revision3-flat-timing.rst). The other checks
+on revision 3 are in runs/revision3-flat-timing.rst.

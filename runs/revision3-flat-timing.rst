@@ -1,7 +1,7 @@
 Revision 3: flat timing and own checks
 ======================================
 
-Flat timing links revision 3's top (run top-r3-2, ``final.v`` and
+Flat timing links revision 3's top (run top-r3-3, ``final.v`` and
 ``final.spef``) with revision 2's slice, each slice instance read with its
 own parasitics (``make flat-sta-r3``, ``scripts/flat_sta.tcl``), at 869.5 ps.
 It passed all 10 of its checks. Revision 2's figures are those of the
@@ -12,7 +12,7 @@ check                 revision 2              revision 3
 ====================  ======================  ======================
 func setup, SS / FF   +9.3 / +134.5 ps        +9.3 / +136.6 ps
 func hold, SS / FF    +25.1 / +5.7 ps         +25.1 / +5.7 ps
-shift setup, SS / FF  +4,078.3 / +4,322.1 ps  +4,078.5 / +4,322.4 ps
+shift setup, SS / FF  +4,078.3 / +4,322.1 ps  +4,078.3 / +4,322.1 ps
 shift hold, SS / FF   +25.1 / +5.7 ps         +25.1 / +5.7 ps
 insertion at SS       419.4 ps                419.4 ps
 skew at SS            55.9 ps                 55.9 ps
@@ -22,7 +22,9 @@ The change has no clock pin and sits off the worst paths, so setup and
 hold at the unit's worst endpoints are unchanged. The FF setup figure rose
 by 2.1 ps because its worst path, a ``scan_in`` port into a slice, is timed
 against a port budget whose reference pin moved with the new loads in the
-spine. The shift setup figures moved by 0.2 and 0.3 ps for the same reason.
+spine. In run top-r3-2, whose new wires took other tracks, the shift setup
+figures stood 0.2 and 0.3 ps higher for the same reason (+4,078.5 and
++4,322.4 ps); in run top-r3-3 they equal revision 2's.
 
 Clock tree by level
 -------------------
@@ -51,6 +53,9 @@ slice pins. At FF the unit's skew is 37.9 ps and its insertion 271.4 ps.
 Other checks on revision 3
 --------------------------
 
+On run top-r3-3, except the two bad-input rows, which ran on run top-r3-2;
+``make signoff`` runs them too:
+
 ==============================  ===========================================
 check                           result
 ==============================  ===========================================
@@ -61,11 +66,13 @@ measure                         0 failed; spares used 17 of 274, left 257:
                                 skew 9 of 43, north 1 of 29, ring 7 of 29,
                                 sequencer, columns, south and FIFO none
 mask list                       PASS: M1, M2, M3, M4, V1, V2, V3 differ;
-                                no base layer differs (184 s)
-mask list, one cell moved       rejected: 15 base layers differ
+                                no base layer differs (171 s)
+mask list, one cell moved       rejected: 15 base layers differ (run
+                                top-r3-2)
 windows DRC (kit's deck on      PASS: no marker that revision 2 lacks in
-both tops' change windows)      the 2 windows (593.3 um2), 551 s
-windows DRC, planted M2 shape   rejected: 1 new M2.S.1 marker
+both tops' change windows)      the 2 windows (593.3 um2), 746 s
+windows DRC, planted M2 shape   rejected: 1 new M2.S.1 marker (run
+                                top-r3-2)
 hand-off                        20 views with the mask list
 hand-off SDC check              0 of 84 checks failed
 ==============================  ===========================================
@@ -77,12 +84,12 @@ KLayout, shapes counted flat):
 
    layer    name             class      before      after      xor  result
     19/0    M1 drawing       metal     9623319    9623349       30  differs
-    20/0    M2 drawing       metal     6769951    6770352      264  differs
-    21/0    V1 drawing       metal    13482254   13482284      117  differs
-    25/0    V2 drawing       metal     3595984    3596280      416  differs
-    30/0    M3 drawing       metal     5268426    5268917      233  differs
-    35/0    V3 drawing       metal      939384     939480       90  differs
-    40/0    M4 drawing       metal     1288371    1288492       43  differs
+    20/0    M2 drawing       metal     6769951    6770345      262  differs
+    21/0    V1 drawing       metal    13482254   13482284      119  differs
+    25/0    V2 drawing       metal     3595984    3596274      415  differs
+    30/0    M3 drawing       metal     5268426    5268901      232  differs
+    35/0    V3 drawing       metal      939384     939472       86  differs
+    40/0    M4 drawing       metal     1288371    1288481       42  differs
    PASS mask-list: no base layer differs
 
 Every other layer, V0 and V4 to V8 and M5 to M9 among them, is held alike

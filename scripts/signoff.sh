@@ -72,6 +72,8 @@ step floorplan_r3 make floorplan-check-r3
 step measure_r3 make measure-r3
 step mask_list_r3 make mask-list-r3
 step mask_list_bad make mask-list-bad
+step drc_windows_r3 make drc-windows-r3
+step drc_windows_bad make drc-windows-bad
 step handoff make handoff
 step handoff_sdc make handoff-sdc-check
 step handoff_sdc_bad make handoff-sdc-check-bad
@@ -81,7 +83,7 @@ for name in slice_flow slice_r2_flow slice_signoff slice_r2_signoff top_flow top
   xcheck xcheck_bad scan_shift scan_shift_bad floorplan floorplan_bad measure measure_bad flat_timing flat_timing_bad \
   flat_timing_r2 top_r3_flow top_r3_signoff revision3_cross_check revision3_cross_check_bad revision3_mutants \
   revision3_mutants_bad revision3_xcheck revision3_xcheck_bad flat_timing_r3 scan_shift_r3 floorplan_r3 measure_r3 \
-  mask_list_r3 mask_list_bad handoff handoff_sdc handoff_sdc_bad; do
+  mask_list_r3 mask_list_bad drc_windows_r3 drc_windows_bad handoff handoff_sdc handoff_sdc_bad; do
   cat "$log_dir/$name.result" 2>/dev/null || echo "FAIL $name (no verdict)"
 done | tee "$log_dir/summary.txt"
 ! grep -q '^FAIL' "$log_dir/summary.txt"

@@ -24,35 +24,29 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-**Revision 3 (release 1.2) is built and checked, not yet released.** Run
-top-r3-2 (flow of 0a1b4c8, from revision 2's database rebuilt from an
-empty build folder) takes 17 of the top's 274 spare cells and reroutes 38
-nets on M2 to M4, and only M1 to M4 and V1 to V3 differ from revision 2's
-GDS (runs/revision3-eco.rst, runs/revision3-flat-timing.rst):
+**Revision 3 (release 1.2) is signed off on its build, not yet released.**
+Run top-r3-3 (flow of a36ddde, from revision 2's database rebuilt from an
+empty build folder) takes 17 of the top's 274 spare cells and reroutes 36
+of its 38 changed nets on M2 to M4 in three checked passes, with 0 router
+markers; only M1 to M4 and V1 to V3 differ from revision 2's GDS
+(runs/revision3-eco.rst, runs/revision3-flat-timing.rst):
 
 | check on revision 3 | result |
 |---|---|
-| `signoff run signoff/lmu_top_r3.toml --record` | **SIGNOFF FAIL**: 29 passed (routing, drc, lvs, equiv 6 of 6, frozen 18 of 18, slack 30 of 30, electrical 13 of 13, bench, coverage, mutants, gatesim among them); failed `levels` alone, because the rebuilt revision 2 slice's own sign-off had not yet run. SS setup +15.2 ps, FF hold +5.7 ps |
-| `signoff run signoff/lmu_slice_r2.toml`, after it | **SIGNOFF PASS** (30 checks, `record` within 2%): setup +20.1 ps, hold +10.4 ps |
-| `--only levels` of `lmu_top_r3` after the slice's run | PASS (partial run, not a verdict) |
+| `signoff run signoff/lmu_top_r3.toml -j 8 --record`, after `lmu_slice_r2`'s own run | **SIGNOFF PASS** (30 checks: routing, drc, lvs, equiv 6 of 6, frozen 18 of 18, slack 30 of 30, electrical 13 of 13, levels, bench, coverage, mutants, gatesim among them): SS setup +15.2 ps, FF hold +5.7 ps, 254.72 mW, IR 1.19% / 1.30%; it wrote revision 3's rows of runs/signoff.csv |
+| `signoff run signoff/lmu_slice_r2.toml` on the same build | **SIGNOFF PASS** (30 checks): setup +20.1 ps, hold +10.4 ps |
 | flat timing, revision 3 top with revision 2's slices | 10 of 10: func setup +9.3 ps SS, hold +5.7 ps FF, shift hold +5.7 ps, insertion 419.4 ps, skew 55.9 ps |
-| finalizers' output stage and node 0 (SS setup / FF hold) | north `result[0]` +40.4 / +40.0 ps, south +76.4 / +58.0 ps, sign to `result[7]` hold +40.3 and +33.6 ps, node 0 +1,917.4 / +53.2 ps |
-| mask list (`make mask-list-r3`) | M1, M2, M3, M4, V1, V2, V3 differ; no base layer; a moved cell is rejected |
-| windows DRC (`make drc-windows-r3`), the kit's deck on both tops around the change | no marker that revision 2 lacks; a planted M2 shape is rejected |
+| finalizers' output stage and node 0 (SS setup / FF hold) | north `result[0]` +40.4 / +40.0 ps, south +76.4 / +58.0 ps, sign to `result[7]` hold +40.3 and +33.6 ps, node 0 +1,917.5 / +52.4 ps |
+| mask list (`make mask-list-r3`) | M1, M2, M3, M4, V1, V2, V3 differ; no base layer; a moved cell is rejected (on run top-r3-2) |
+| windows DRC (`make drc-windows-r3`), the kit's deck on both tops around the change | no marker that revision 2 lacks; a planted M2 shape is rejected (on run top-r3-2) |
 | scan shift, floorplan check, measure, hand-off SDC | 16 of 16 chains; 0 of 8 failed; 0 failed, 257 spares left; 0 of 84 failed |
 | function on the patched RTL (CI and sign-off) | bench 15 of 15, lines 100% and branches 99.5%, mutants killed, cross-checks of both benches fail as they must |
 
-Revision 3 is therefore not signed off in this commit: its verdict stands
-at FAIL until a full run after the slice's passes. The same missing slice
-report left the slices out of that run's power (23.1 mW, the top's own
-cells, against 254.7 mW for revision 2), so the 15 rows that its
-`--record` wrote were taken out of runs/signoff.csv again: revision 3's
-rows must come from a `--record` run after the slice's sign-off, before
-the release build. A second full run was started after the slice's and
-stopped when the power row showed this. The flow since a36ddde
-routes with smaller keep-outs and fails on any marker of the scratch
-router; it routed clean in a trial folder and has not been signed off.
-Release 1.2 needs `make signoff` from an empty build folder on its commit.
+Release 1.2 needs `make signoff` from an empty build folder on its
+commit, which compares against these rows. The first `--record` run of
+revision 3 (run top-r3-2) came before the slice's own sign-off, failed
+`levels` and left the slices out of its power (23.1 mW); its rows were
+not kept.
 
 **Release 1.1 is commit 96bb562.** `make signoff` ran on it in a fresh
 clone with an empty build folder, from 04:37 to 07:48 UTC on 2026-12-24
@@ -95,11 +89,11 @@ scan check, measurements (spares counted by region), flat timing of both
 levels linked for both revisions, `make handoff`, and the hand-off SDC
 check (0 of 84 checks failed for each revision; both bad copies rejected).
 
-| flat timing (`scripts/flat_sta.tcl`) | revision 1 | revision 2 | revision 3 (top-r3-2) |
+| flat timing (`scripts/flat_sta.tcl`) | revision 1 | revision 2 | revision 3 (top-r3-3) |
 |---|---|---|---|
 | func setup SS / FF | +12.7 / +155.7 ps | +9.3 / +134.5 ps | +9.3 / +136.6 ps |
 | func hold SS / FF | +25.1 / +5.7 ps | +25.1 / +5.7 ps | +25.1 / +5.7 ps |
-| shift setup SS / FF | +4,078.3 / +4,322.1 ps | +4,078.3 / +4,322.1 ps | +4,078.5 / +4,322.4 ps |
+| shift setup SS / FF | +4,078.3 / +4,322.1 ps | +4,078.3 / +4,322.1 ps | +4,078.3 / +4,322.1 ps |
 | shift hold SS / FF | +25.1 / +5.7 ps | +25.1 / +5.7 ps | +25.1 / +5.7 ps |
 | insertion / skew at SS | 419.4 / 55.9 ps | 419.4 / 55.9 ps | 419.4 / 55.9 ps |
 
@@ -111,8 +105,7 @@ and +15.2 to +9.3 ps (r2); insertion 411.0 to 419.4 ps and skew 48.3 to
 55.9 ps (they rose with the spare cells' builds; not broken down further).
 The top's worst slew pin stands at 318.3 ps against the 320 ps limit.
 
-Open: revision 3's full sign-off after its slice's (above) and the
-release 1.2 run; nothing stands in signoff/pending. Known weaknesses are listed in doc/verification.rst ("Not
+Open: the release 1.2 run (above); nothing stands in signoff/pending. Known weaknesses are listed in doc/verification.rst ("Not
 run") and in the run records; the weightiest are that sign-off's DRC deck
 reads a draw of windows (275 of the top's 1,372 in this run) and that
 every power and IR figure rests on the SRAM's typical view.
@@ -121,15 +114,15 @@ every power and IR figure rests on the SRAM's typical view.
 
 Every figure below comes from the release 1.1 build (runs slice-13,
 top-13 and their revision 2; flow as on commit 5cd3a00), unless a row
-names another run. Revision 3's column is run top-r3-2 (flow of 0a1b4c8),
-whose sign-off has not yet passed.
+names another run. Revision 3's column is run top-r3-3 (flow of a36ddde)
+and its `--record` sign-off, not yet a release run.
 
-| target (the specification's) | revision 1 | revision 2 | revision 3 (top-r3-2, not from a release run) | measured by |
+| target (the specification's) | revision 1 | revision 2 | revision 3 (top-r3-3, not from a release run) | measured by |
 |---|---|---|---|---|
 | core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +21.0 ps, top +16.0 ps; flat +12.7 ps | slice +20.1 ps, top +15.2 ps; flat +9.3 ps | top +15.2 ps; flat +9.3 ps; slice is revision 2's | sign-off slack, `scripts/flat_sta.tcl` |
 | hold 8 ps uncertainty, at SS and FF | slice +12.9 ps, top +5.7 ps, flat +5.7 ps (FF) | slice +10.4 ps, top +5.7 ps, flat +5.7 ps (FF) | top +5.7 ps, flat +5.7 ps (FF) | sign-off slack, flat timing |
 | SS at 0.63 V, 100 C, 5% OCV; setup uncertainty 3% (27.3 ps) | every check at SS with these | same, 27.3 ps kept | same, 27.3 ps kept | sign-off corners |
-| ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,078.3 ps, hold +5.7 ps | same | same; flat shift setup +4,078.5 ps, hold +5.7 ps | sign-off slack, crossings; flat timing |
+| ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,078.3 ps, hold +5.7 ps | same | same; flat shift setup +4,078.3 ps, hold +5.7 ps | sign-off slack, crossings; flat timing |
 | input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels; hand-off SDC check 0 of 84 failed | met; 0 of 84 failed | 0 of 84 failed | sign-off slack (port budgets), `make handoff-sdc-check` |
 | modes functional and scan shift; full scan, clock gating | 16 chains of 2,056 or 2,057, all pass shift; gates per lane, SRAM and finalizer | flavour swaps only, equivalent by sign-off; shift simulated on revision 1 | 16 chains pass shift on revision 3's netlist; no chain restitched | `scripts/scan_shift.sh`, sign-off structure |
 | outline: two rows of four slices around a spine | 482.814 x 272.430 um die | frozen | frozen (sign-off frozen: base layers, placement, pins, outline) | floorplan check |
@@ -139,7 +132,7 @@ whose sign-off has not yet passed.
 | layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | new wires on M2 to M4 only; mask list M1 to M4, V1 to V3 | sign-off routing |
 | insertion at most 595 ps, skew at most 100 ps | 419.4 ps, 55.9 ps (flat, SS) | 419.4 ps, 55.9 ps | 419.4 ps, 55.9 ps | flat timing |
 | SLVT at most 25% per level | slice 2 cells (0.01%), top 56 (0.18%, the `scan_in` wires) | slice 144 (0.46%), top 76 (0.25%) | top 76 (0.25%), unchanged | sign-off, `scripts/measure.tcl` |
-| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.48%, top 1.26% (estimates) | slice 0.50%, top 1.30% (estimates) | not measured: the run's power lacked the slices | sign-off ir |
+| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.48%, top 1.26% (estimates) | slice 0.50%, top 1.30% (estimates) | top 1.30% (estimate) | sign-off ir |
 | at most 17 cycles from last activation to first result | 16 | 16 | 16 (directed and workload runs of the patched bench) | sign-off bench |
 | 4 products per lane per cycle | 4.0 (workload run) | 4.0 | 4.0 | sign-off bench |
 | ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.06%; equiv and frozen pass | no cell added, removed or resized; 17 spares connected; equiv 6 of 6 against the patched RTL | sign-off frozen, equiv, goals |
