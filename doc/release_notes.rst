@@ -22,8 +22,12 @@ checked passes with 0 router markers, changed only M1 to M4 and V1 to V3,
 and passed every own check. ``signoff run signoff/lmu_top_r3.toml
 --record`` on it, after the rebuilt slice's own sign-off, gave SIGNOFF PASS
 (30 checks; SS setup +15.2 ps, FF hold +5.7 ps, 254.72 mW) and wrote
-revision 3's rows of runs/signoff.csv. The release needs ``make signoff``
-from an empty build folder on the release commit (runs/revision3-eco.rst).
+revision 3's rows of runs/signoff.csv. ``make signoff`` from an empty build folder on
+commit f042647 signed off all five configurations with ``record`` passing,
+but failed two of its 38 steps: the windows DRC and its bad input crashed
+reading the kit's deck in an ASCII locale (runs/release-1.2.rst). The fix
+is in the commit after it, and the release needs ``make signoff`` again on a
+commit that holds it.
 
 Release 1.1
 -----------

@@ -33,7 +33,7 @@ def finish(failures):
         say("PASS drc-windows: no new marker in the windows")
     if settings.get("out"):
         os.makedirs(settings["out"], exist_ok=True)
-        with open(os.path.join(settings["out"], "drc_windows.txt"), "w") as report:
+        with open(os.path.join(settings["out"], "drc_windows.txt"), "w", encoding="utf-8") as report:
             report.write("\n".join(lines) + "\n")
     sys.exit(1 if failures else 0)
 
@@ -57,7 +57,7 @@ windows = []
 number = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 window_pattern = re.compile(rf"\s*({number})\s+({number})\s+({number})\s+({number})\s*")
 try:
-    with open(settings["windows"]) as window_file:
+    with open(settings["windows"], encoding="utf-8") as window_file:
         for line_number, line in enumerate(window_file, 1):
             if not line.strip() or line.lstrip().startswith("#"):
                 continue
@@ -226,7 +226,7 @@ clips.clear()
 # that is removed afterwards. Nothing else in it changes.
 deck = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "drc", "asap7.lydrc")
 try:
-    with open(deck) as deck_file:
+    with open(deck, encoding="utf-8") as deck_file:
         deck_text = deck_file.read()
 except OSError as error:
     say(f"drc-windows: cannot read the deck: {error}")
@@ -237,7 +237,7 @@ if len(mode_lines) != 1:
     finish(["deck changed"])
 deck_folder = tempfile.mkdtemp(prefix="drc_windows_")
 deck_copy = os.path.join(deck_folder, "asap7.lydrc")
-with open(deck_copy, "w") as deck_file:
+with open(deck_copy, "w", encoding="utf-8") as deck_file:
     deck_file.write(re.sub(r"^deep$", "flat", deck_text, flags=re.MULTILINE))
 
 
@@ -255,7 +255,7 @@ try:
             side, number = waiting.pop(0)
             if os.path.exists(report_of(side, number)):
                 os.remove(report_of(side, number))
-            log = open(os.path.join(output_folder, f"{side}{number + 1}_drc.log"), "w")
+            log = open(os.path.join(output_folder, f"{side}{number + 1}_drc.log"), "w", encoding="utf-8")
             process = subprocess.Popen([settings["klayout"], "-b", "-r", deck_copy,
                                         "-rd", f"in_gds={clip_files[(side, number)]}",
                                         "-rd", f"report_file={report_of(side, number)}"],

@@ -37,7 +37,7 @@ def finish(failures):
     output = settings.get("out")
     if output:
         os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
-        with open(output, "w") as report:
+        with open(output, "w", encoding="utf-8") as report:
             report.write("\n".join(lines) + "\n")
     sys.exit(1 if failures else 0)
 

@@ -1,0 +1,116 @@
+Release 1.2: ``make signoff`` from an empty build folder
+=========================================================
+
+``make signoff`` (``scripts/signoff.sh``, 38 steps) ran on commit f042647,
+which holds the figures that the ``--record`` sign-off of run top-r3-3
+wrote in runs/signoff.csv for revision 3, in a fresh clone of the
+repository with ``build/`` a link to an empty folder and an environment of
+PATH, FLOW_HOME and PYTHON_EXE only. It started at 22:40:33 UTC on
+2026-12-24.
+
+It did not pass, so commit f042647 is not release 1.2. At 04:38 UTC on
+2026-12-25, when this record was written, 35 of its 38 steps had a
+verdict: 33 passed and 2 failed, and the last three (``handoff``,
+``handoff_sdc`` and ``handoff_sdc_bad``) were still running and are not
+recorded here. All five sign-offs passed, each with ``record`` within 2%
+of runs/signoff.csv.
+
+The two failures are the project's windows DRC and its bad-input run,
+which crashed before any DRC ran: ``scripts/drc_windows.py`` read the
+kit's deck with the locale's encoding, and in an environment of PATH,
+FLOW_HOME and PYTHON_EXE only that is ASCII, so the deck's first
+non-ASCII byte stopped it (``UnicodeDecodeError: 'ascii' codec can't decode
+byte 0xe2 in position 21945``, ``scripts/drc_windows.py:231``). The
+bad-input run failed for the same reason, since the check that rejects a
+planted shape never ran. In the working environment both had passed on the
+same GDS. The script now opens every file as UTF-8 (and the mask list
+writes its report as UTF-8); release 1.2 needs ``make signoff`` again on a
+commit with that fix. With the fix, ``make drc-windows-r3`` in the same
+three-variable environment, on the main build folder's GDS (equal to the
+release run's), read the deck and ran the DRC of its chunks; its verdict
+had not come when this record was written.
+
+Steps with a verdict (``build/signoff_run/*.result``):
+
+.. code-block:: text
+
+   PASS slice_flow (4728 s)
+   PASS slice_r2_flow (681 s)
+   PASS revision3_cross_check (229 s)
+   PASS revision3_cross_check_bad (215 s)
+   PASS revision3_mutants (264 s)
+   PASS revision3_mutants_bad (205 s)
+   PASS revision3_xcheck (34 s)
+   PASS revision3_xcheck_bad (31 s)
+   PASS slice_signoff (1084 s)
+   PASS slice_r2_signoff (1126 s)
+   PASS top_flow (7866 s)
+   PASS top_signoff (7162 s)
+   PASS top_r2_flow (549 s)
+   PASS top_r2_signoff (7065 s)
+   PASS top_r3_flow (879 s)
+   PASS top_r3_signoff (6984 s)
+   PASS xcheck (35 s)
+   PASS xcheck_bad (39 s)
+   PASS scan_shift (176 s)
+   PASS scan_shift_bad (44 s)
+   PASS floorplan (51 s)
+   PASS floorplan_bad (38 s)
+   PASS measure (137 s)
+   PASS measure_bad (26 s)
+   PASS flat_timing (1624 s)
+   PASS flat_timing_bad (406 s)
+   PASS flat_timing_r2 (1307 s)
+   PASS flat_timing_r3 (1429 s)
+   PASS scan_shift_r3 (132 s)
+   PASS floorplan_r3 (63 s)
+   PASS measure_r3 (73 s)
+   PASS mask_list_r3 (272 s)
+   PASS mask_list_bad (790 s)
+   FAIL drc_windows_r3 (13 s), see build/signoff_run/drc_windows_r3.log
+   FAIL drc_windows_bad (12 s), see build/signoff_run/drc_windows_bad.log
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS lmu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=28.21 period_ns=0.909 setup_slack_ns=0.021015 hold_slack_ns=0.012872 ...
+   SIGNOFF PASS lmu_slice_r2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=28.955 period_ns=0.8695 setup_slack_ns=0.020074 hold_slack_ns=0.010407 ...
+   SIGNOFF PASS lmu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=247.79 period_ns=0.909 setup_slack_ns=0.016035 hold_slack_ns=0.005668 ...
+   SIGNOFF PASS lmu_top_r2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=254.72 period_ns=0.8695 setup_slack_ns=0.015157 hold_slack_ns=0.005668 ...
+   SIGNOFF PASS lmu_top_r3: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=254.72 period_ns=0.8695 setup_slack_ns=0.015217 hold_slack_ns=0.005668 ...
+
+The three tops' DRC took 7,153, 7,056 and 6,973 s, run side by side with
+five threads each. Revision 3's figures equal those of its ``--record``
+run on run top-r3-3.
+
+Repetition of the builds
+------------------------
+
+Every stage repeated the build that it rebuilt. The slice's 37 reports,
+the top's 41 and revision 2's top's 12 equal those of the main build
+folder (runs slice-13, top-13 and top-13-r2 as rebuilt on 2026-12-24) byte
+for byte, and revision 3's ``final.def`` and its 17 reports equal run
+top-r3-3's: its route stage again ended ``pass 3 clean`` with the same
+three keep-outs and 0 router markers.
+
+Own checks
+----------
+
+Flat timing passed its ten checks for revisions 1 and 2 and rejected its
+bad input; the scan shift, floorplan and measure checks passed and rejected
+their bad inputs. On revision 3, flat timing, scan shift, the floorplan
+check, measure and the mask list passed, and the mask list rejected the
+copy with one cell moved. The windows DRC and its bad input failed as
+above. The hand-off and the hand-off SDC check had not ended.

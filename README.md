@@ -24,7 +24,7 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-**Revision 3 (release 1.2) is signed off on its build, not yet released.**
+**Revision 3 is signed off (SIGNOFF PASS in the `--record` run and in the release run's sign-off); release 1.2 is not yet released.**
 Run top-r3-3 (flow of a36ddde, from revision 2's database rebuilt from an
 empty build folder) takes 17 of the top's 274 spare cells and reroutes 36
 of its 38 changed nets on M2 to M4 in three checked passes, with 0 router
@@ -42,8 +42,17 @@ markers; only M1 to M4 and V1 to V3 differ from revision 2's GDS
 | scan shift, floorplan check, measure, hand-off SDC | 16 of 16 chains; 0 of 8 failed; 0 failed, 257 spares left; 0 of 84 failed |
 | function on the patched RTL (CI and sign-off) | bench 15 of 15, lines 100% and branches 99.5%, mutants killed, cross-checks of both benches fail as they must |
 
-Release 1.2 needs `make signoff` from an empty build folder on its
-commit, which compares against these rows. The first `--record` run of
+**Release 1.2 run on commit f042647 (not yet released).** `make signoff`
+ran on f042647 in a fresh clone with an empty build folder from 22:40 UTC
+on 2026-12-24 (runs/release-1.2.rst). All five sign-offs passed with `record` (slice +21.0 /
++12.9 ps, slice_r2 +20.1 / +10.4 ps, top +16.0 / +5.7 ps, top_r2 +15.2 /
++5.7 ps, top_r3 +15.2 / +5.7 ps SS setup / FF hold; 254.72 mW for revision
+3), and every build repeated the main build folder's byte for byte. The
+run failed two steps: the windows DRC and its bad input crashed on reading
+the kit's deck in an ASCII locale, a fault of `scripts/drc_windows.py`
+fixed since f042647, so release 1.2 needs `make signoff` again on a
+commit with that fix. The hand-off steps had not ended when this was
+written. The first `--record` run of
 revision 3 (run top-r3-2) came before the slice's own sign-off, failed
 `levels` and left the slices out of its power (23.1 mW); its rows were
 not kept.
@@ -105,7 +114,7 @@ and +15.2 to +9.3 ps (r2); insertion 411.0 to 419.4 ps and skew 48.3 to
 55.9 ps (they rose with the spare cells' builds; not broken down further).
 The top's worst slew pin stands at 318.3 ps against the 320 ps limit.
 
-Open: the release 1.2 run (above); nothing stands in signoff/pending. Known weaknesses are listed in doc/verification.rst ("Not
+Open: a passing `make signoff` for release 1.2 (above); nothing stands in signoff/pending. Known weaknesses are listed in doc/verification.rst ("Not
 run") and in the run records; the weightiest are that sign-off's DRC deck
 reads a draw of windows (275 of the top's 1,372 in this run) and that
 every power and IR figure rests on the SRAM's typical view.
