@@ -8,11 +8,10 @@ repository with ``build/`` a link to an empty folder and an environment of
 PATH, FLOW_HOME and PYTHON_EXE only. It started at 22:40:33 UTC on
 2026-12-24.
 
-It did not pass, so commit f042647 is not release 1.2. At 04:38 UTC on
-2026-12-25, when this record was written, 35 of its 38 steps had a
-verdict: 33 passed and 2 failed, and the last three (``handoff``,
-``handoff_sdc`` and ``handoff_sdc_bad``) were still running and are not
-recorded here. All five sign-offs passed, each with ``record`` within 2%
+It did not pass, so commit f042647 is not release 1.2. At 04:48 UTC on
+2026-12-25, when this record was written, 36 of its 38 steps had a
+verdict: 34 passed and 2 failed, and the last two (``handoff_sdc`` and
+``handoff_sdc_bad``) were still running and are not recorded here. All five sign-offs passed, each with ``record`` within 2%
 of runs/signoff.csv.
 
 The two failures are the project's windows DRC and its bad-input run,
@@ -27,8 +26,10 @@ same GDS. The script now opens every file as UTF-8 (and the mask list
 writes its report as UTF-8); release 1.2 needs ``make signoff`` again on a
 commit with that fix. With the fix, ``make drc-windows-r3`` in the same
 three-variable environment, on the main build folder's GDS (equal to the
-release run's), read the deck and ran the DRC of its chunks; its verdict
-had not come when this record was written.
+release run's), passed (``PASS drc-windows: no new marker in the windows``, 558 s), and
+``make drc-windows-bad`` in the same environment rejected the planted
+shape (``FAIL drc-windows: 1 new marker (M2.S.1 1)``, then ``PASS
+drc-windows-bad``). These two are not part of the release run.
 
 Steps with a verdict (``build/signoff_run/*.result``):
 
@@ -69,6 +70,7 @@ Steps with a verdict (``build/signoff_run/*.result``):
    PASS mask_list_bad (790 s)
    FAIL drc_windows_r3 (13 s), see build/signoff_run/drc_windows_r3.log
    FAIL drc_windows_bad (12 s), see build/signoff_run/drc_windows_bad.log
+   PASS handoff (1195 s)
 
 Sign-off
 --------
@@ -113,4 +115,5 @@ bad input; the scan shift, floorplan and measure checks passed and rejected
 their bad inputs. On revision 3, flat timing, scan shift, the floorplan
 check, measure and the mask list passed, and the mask list rejected the
 copy with one cell moved. The windows DRC and its bad input failed as
-above. The hand-off and the hand-off SDC check had not ended.
+above. ``make handoff`` passed (1,195 s). The hand-off SDC check and its bad
+input had not ended.

@@ -51,8 +51,9 @@ on 2026-12-24 (runs/release-1.2.rst). All five sign-offs passed with `record` (s
 run failed two steps: the windows DRC and its bad input crashed on reading
 the kit's deck in an ASCII locale, a fault of `scripts/drc_windows.py`
 fixed since f042647, so release 1.2 needs `make signoff` again on a
-commit with that fix. The hand-off steps had not ended when this was
-written. The first `--record` run of
+commit with that fix. Fixed, both passed in the same environment on the
+same GDS. The hand-off passed; the hand-off SDC check had not ended when
+this was written. The first `--record` run of
 revision 3 (run top-r3-2) came before the slice's own sign-off, failed
 `levels` and left the slices out of its power (23.1 mW); its rows were
 not kept.
