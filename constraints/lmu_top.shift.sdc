@@ -61,6 +61,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set ring_side_crossings [get_pins {u_config_node.u_core_sync.first_stage*_reg/D}]
 set clk_side_crossings [get_pins {
   u_config_core.u_request_sync.first_stage_reg/D
+  u_config_core.u_busy_sync.first_stage_reg/D
   cfg_length*_reg/D
   cfg_scale*_reg/D
 }]

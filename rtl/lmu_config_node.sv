@@ -19,6 +19,7 @@ module lmu_config_node
   output logic [7:0]  ring_out,
   output logic        ring_out_valid,
   output logic        cfg_req,
+  output logic        cfg_busy,
   output logic [15:0] cfg_word,
   input  logic        cfg_ack,
   input  logic        cfg_seen,
@@ -147,6 +148,18 @@ module lmu_config_node
   always_ff @(posedge ring_clk) begin
     if (load) begin
       cfg_word <= {length, scale};
+    end
+  end
+
+  // Busy while an offer, a load or a request is in progress, as STATUS[1].
+  // After a core reset the core waits for this level to fall, so that it
+  // starts on the values that LENGTH and SCALE hold and not on a word that
+  // was loaded before a later write.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      cfg_busy <= 1'b1;
+    end else begin
+      cfg_busy <= offer || loading || cfg_req;
     end
   end
 

@@ -17,7 +17,7 @@ module lmu_sequencer
   input  logic [10:0]             wgt_addr,
   input  logic [SRAMS*WORD_WIDTH-1:0] wgt_data,
   input  logic                    cfg_pending,
-  input  logic                    cfg_loaded,
+  input  logic                    cfg_current,
   input  logic [7:0]              cfg_length,
   input  logic [7:0]              cfg_scale,
   output logic                    cfg_take,
@@ -72,7 +72,6 @@ module lmu_sequencer
   logic [5:0] settle;
   logic [5:0] settle_next;
   logic       settled_next;
-  logic       loaded_next;
   logic       take_waits_next;
   logic       act_ready_next;
   logic [7:0] drain_scale;
@@ -117,7 +116,6 @@ module lmu_sequencer
 
   // Configuration take, only with act_ready low between dot products
   assign cfg_take = cfg_pending && !in_dot && !act_ready;
-  assign loaded_next = cfg_loaded || cfg_take;
   assign take_waits_next = cfg_pending && !cfg_take && !in_dot_next;
 
   // Settle count
@@ -172,7 +170,7 @@ module lmu_sequencer
   // high and wgt_valid low, so that a write offered together with a beat on
   // an idle unit goes first
   always_comb begin
-    act_ready_next = direction_next == ACTIVATIONS && loaded_next && !take_waits_next
+    act_ready_next = direction_next == ACTIVATIONS && cfg_current && !take_waits_next
                      && !(at_last_next && credit_short_next);
     if (!in_dot_next && !(act_valid && !wgt_valid)) begin
       act_ready_next = 1'b0;

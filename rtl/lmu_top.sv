@@ -51,10 +51,12 @@ module lmu_top
 
   // Configuration crossing
   logic        cfg_req;
+  logic        cfg_busy;
   logic [15:0] cfg_word;
   logic        cfg_ack;
   logic        cfg_seen;
   logic        cfg_loaded;
+  logic        cfg_current;
   logic        cfg_pending;
   logic        cfg_take;
   logic [7:0]  cfg_length;
@@ -75,6 +77,7 @@ module lmu_top
     .ring_out(ring_out),
     .ring_out_valid(ring_out_valid),
     .cfg_req(cfg_req),
+    .cfg_busy(cfg_busy),
     .cfg_word(cfg_word),
     .cfg_ack(cfg_ack),
     .cfg_seen(cfg_seen),
@@ -85,12 +88,14 @@ module lmu_top
     .clk(clk),
     .rst(rst),
     .cfg_req(cfg_req),
+    .cfg_busy(cfg_busy),
     .cfg_word(cfg_word),
     .take(cfg_take),
     .pending(cfg_pending),
     .cfg_ack(cfg_ack),
     .cfg_seen(cfg_seen),
     .cfg_loaded(cfg_loaded),
+    .current(cfg_current),
     .length(cfg_length),
     .scale(cfg_scale)
   );
@@ -117,7 +122,7 @@ module lmu_top
     .wgt_addr(wgt_addr),
     .wgt_data(wgt_data),
     .cfg_pending(cfg_pending),
-    .cfg_loaded(cfg_loaded),
+    .cfg_current(cfg_current),
     .cfg_length(cfg_length),
     .cfg_scale(cfg_scale),
     .cfg_take(cfg_take),

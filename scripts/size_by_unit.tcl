@@ -31,8 +31,8 @@ set top_units {
   "drain chains"          {^g_column\[\d+\]\.(north|south)_through|^g_column\[\d+\]\.u_column_node\.(north|south)_(data|valid)}
   finalizers              {^u_(north|south)_finalizer\.|^(north|south)_result\[|^result_valid_reg$}
   "result FIFO"           {^u_result_fifo\.|^res_data\[|^res_valid_reg$|^credit_return_reg$}
-  "ring node 0"           {^u_config_node\.|^ring_link|^ring_out|^ring_in_ready_reg$|^cfg_word\[|^cfg_req_reg$}
-  "configuration, clk side" {^u_config_core\.|^cfg_(ack|seen|loaded)_reg$|^cfg_(length|scale)\[}
+  "ring node 0"           {^u_config_node\.|^ring_link|^ring_out|^ring_in_ready_reg$|^cfg_word\[|^cfg_(req|busy)_reg$}
+  "configuration, clk side" {^u_config_core\.|^cfg_(ack|seen|loaded|current)_reg$|^cfg_(length|scale)\[}
   "reset synchronisers"   {^u_(ring_)?reset_sync\.}
 }
 

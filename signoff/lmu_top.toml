@@ -60,8 +60,8 @@ reason = "each slice releases the ring reset through its own synchroniser, judge
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req_reg", "cfg_ack_reg", "cfg_seen_reg", "cfg_loaded_reg"]
-reason = "the four-phase configuration handshake, each level through two stages"
+from = ["cfg_req_reg", "cfg_ack_reg", "cfg_seen_reg", "cfg_loaded_reg", "cfg_busy_reg"]
+reason = "the four-phase configuration handshake and node 0's busy level, each level through two stages"
 
 [[crossing]]
 scheme = "qualified"
