@@ -371,6 +371,7 @@ module lmu_tb;
   int ring_ready_cycle;
   bit core_waits_config;
   int core_ready_wait;
+  int core_ready_edge;
   longint core_fall_ps;
 
   // Weight write queue and activation queue
@@ -520,6 +521,7 @@ module lmu_tb;
     ring_ready_cycle = -1;
     core_waits_config = 1;
     core_ready_wait = 0;
+    core_ready_edge = 0;
     core_fall_ps = 0;
     act_gap = 0;
     wgt_gap = 0;
@@ -704,6 +706,7 @@ module lmu_tb;
     end
     if (beat_ready && core_waits_config) begin
       core_waits_config = 0;
+      core_ready_edge = edge_index - core_rise;
     end
 
     // Transfers
@@ -2040,6 +2043,7 @@ module lmu_tb;
   task automatic run_core_reset();
     logic [7:0] value;
     int taken_before;
+    int first_dot;
     startup();
     load_weights(0, 64, 20, 100);
     wait_writes();
@@ -2207,10 +2211,55 @@ module lmu_tb;
     end
     push_dot(36);
     wait_idle();
+
+    // A short core reset with a long dot product offered as it ends. act_ready rises only once the core has
+    // taken the ring's configuration, so TAKEN has counted that take long before the dot product ends.
+    load_weights(64, 64, 20, 100);
+    wait_writes();
+    configure(128, 52);
+    ring_read(0, 3, value);
+    taken_before = int'(value);
+    first_dot = dots_done;
+    core_reset_begin();
+    push_dot(128);
+    wait_cycles(2);
+    core_reset_end();
+    wait_dot_beat(first_dot, 1);
+    wait_ring(4);
+    ring_check(0, 3, 8'(taken_before + 1));
+    wait_for(UNTIL_RING_SENT);
+    if (dots_done != first_dot) begin
+      fail("bench: TAKEN read after the first dot product ended");
+    end
+    wait_idle();
+    $display("short core reset: act_ready high at edge %0d after rst_n rose", core_ready_edge);
+
+    // A LENGTH write inside a core reset, after the ring has offered its registers again, with beats offered
+    // as the reset ends. The write has passed node 0 before rst_n rises, so the first dot product uses it.
+    configure(32, 45);
+    ring_read(0, 3, value);
+    taken_before = int'(value);
+    core_reset_begin();
+    wait_ring(8);
+    ring_expect(0, 2, 8'h02);
+    ring_write(0, 0, 8'd63);
+    ring_check(0, 0, 8'd63);
+    ring_wait_idle();
+    core_length = 64;
+    push_dot(64);
+    push_dot(64);
+    wait_cycles(2);
+    core_reset_end();
+    wait_idle();
+    ring_read(0, 3, value);
+    $display("LENGTH written in a core reset: act_ready high at edge %0d after rst_n rose, TAKEN %0d to %0d",
+             core_ready_edge, taken_before, value);
+    settle_config(taken_before, 2);
   endtask
 
   // Ring reset alone
   task automatic run_ring_reset();
+    logic [7:0] value;
     startup();
     load_weights(0, 64, 20, 100);
     wait_writes();
@@ -2318,6 +2367,44 @@ module lmu_tb;
     core_scale = 0;
     push_dot(32);
     wait_idle();
+
+    // Bring-up of a unit that holds its weights, with no weight step: both resets, LENGTH and SCALE written
+    // while the core is still in reset, then rst_n released with beats offered. The first dot product uses
+    // the written values.
+    load_weights(64, 36, 20, 100);
+    wait_writes();
+    wait_idle();
+
+    // A core reset empties writes still on their way to the SRAMs, so the last writes get time to land
+    wait_cycles(20);
+    core_reset_begin();
+    wait_cycles(6);
+    ring_reset_begin();
+    wait_ring(5);
+    ring_reset_end();
+    while (!ring_in_ready) begin
+      wait_ring(1);
+    end
+    ring_expect(0, 2, 8'h02);
+    ring_expect(0, 3, 8'h00);
+    ring_write(0, 0, 8'd99);
+    ring_write(0, 1, 8'd40);
+    ring_check(0, 0, 8'd99);
+    ring_check(0, 1, 8'd40);
+    ring_check(0, 2, 8'h02);
+    ring_check(0, 3, 8'h00);
+    ring_wait_idle();
+    core_length = 100;
+    core_scale = 40;
+    push_dot(100);
+    push_dot(100);
+    push_dot(100);
+    wait_cycles(2);
+    core_reset_end();
+    wait_idle();
+    ring_read(0, 3, value);
+    $display("bring-up: act_ready high at edge %0d after rst_n rose, TAKEN %0d", core_ready_edge, value);
+    settle_config(0, 3);
   endtask
 
   // Arithmetic extremes, cases from the Python model, and saturation flags over the ring
