@@ -17,7 +17,9 @@ asynchronous to each other, and the block synchronises every signal that
 crosses between them. Both clocks must run while their reset is low, since
 every flip-flop resets synchronously behind a two-stage reset synchroniser.
 ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, and
-each resets only its own domain.
+each resets only its own domain. Each reset pin must stay low for at least
+two cycles of its clock, since each level has its own synchroniser and a
+shorter pulse can reach one level and not another.
 
 The clock insertion delay from the ``clk`` pin to any flip-flop or SRAM is
 specified at no more than 595 ps, with a skew within 100 ps, to match the
@@ -38,7 +40,8 @@ Bring-up
 1. Release ``ring_rst_n`` and wait for ``ring_in_ready``.
 2. Write LENGTH (beats minus one, 31 to 255) and SCALE through node 0.
 3. Release ``rst_n``. The core takes the ring's configuration by itself, and
-   ``act_ready`` rises once it has. TAKEN counts each configuration taken.
+   ``act_ready`` rises once it holds the values that LENGTH and SCALE hold.
+   TAKEN counts each configuration taken.
 4. Load the weights over the weight port (2,048 words fill every SRAM).
 5. Stream activations. Each group of LENGTH + 1 beats is one dot product, and
    its 24 result beats leave on the result port.
@@ -138,8 +141,10 @@ slices of a column line up.
 Power
 -----
 
-The block takes its supplies from the accelerator's bump array on M9, one bump
-every 50 um for each rail. M8 and M9 inside the block carry only the power
+The IR analysis assumes that the block takes its supplies from a bump array on
+M9, one VDD and one VSS bump every 50 um, each a 16 um pad. The requirements
+give no feed, so the integrator must confirm this array, since the top's drop
+figure depends on it. M8 and M9 inside the block carry only the power
 mesh. Each SRAM draws 3.5 mW at the full read rate. The static drop is
 specified at 3% per rail, of which the block keeps 1% inside each slice and 2%
 in the top.

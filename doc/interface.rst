@@ -111,12 +111,16 @@ transfers the first result beat with ``res_ready`` high, is 16 cycles.
 
 ``act_ready`` is low in these cases:
 
-* the core logic is in reset, or has not taken a configuration since its reset;
+* the core logic is in reset, or, since its reset, does not yet hold the
+  values that LENGTH and SCALE hold (a configuration still waits on the ring
+  side, STATUS[1]);
 * the direction is weights, or is turning to weights or back;
 * the next beat would be the last of a dot product and fewer than 24 result
-  credits are left (``res_ready`` held low long enough);
-* for one cycle between dot products, while the core takes a new
-  configuration;
+  credits are left (``res_ready`` held low long enough). A last beat waiting
+  for credits is accepted from the third edge after the result transfer that
+  returns the 24th credit;
+* for one cycle between dot products whenever the core takes a configuration
+  that the ring offers;
 * between dot products, in the cycle after one in which ``act_valid`` was low
   or ``wgt_valid`` was high, because the direction is decided a cycle ahead.
   After an idle gap the first beat is therefore accepted one cycle after
@@ -140,8 +144,9 @@ Writes against dot products
   accepted after its beat 0 is never seen by it.
 * While a dot product is in progress, ``wgt_valid`` waits. Once its last beat is
   accepted and ``wgt_valid`` is high, beat 0 of the next dot product is not
-  accepted. ``wgt_ready`` rises at most 48 cycles after the last beat (23 in
-  this design). A write first offered in the cycle that accepts a beat 0 waits
+  accepted. ``wgt_ready`` rises at most 48 cycles after the last beat (in
+  this design 23, or at the first edge at which ``wgt_valid`` is high if that
+  is later). A write first offered in the cycle that accepts a beat 0 waits
   for that dot product.
 * A write offered while the direction turns back to activations sends it back
   to weights, so writes that arrive with one-cycle gaps keep the port.
@@ -246,7 +251,9 @@ core shows in SAT within 4 ``ring_clk`` cycles. A write of mask ``m`` to CLEAR
 clears in the core only the flags whose bits are set in ``m``. A lane that
 saturates in the same core cycle as the clear keeps its flag. SAT shows the
 clear within 10 ``ring_clk`` cycles of the write frame passing the node. A CLEAR
-written while an earlier clear is still crossing is merged into the next one.
+written while an earlier clear is still crossing is merged into the next one,
+and SAT shows it within 20 ``ring_clk`` cycles of its own frame passing the
+node.
 
 Resets
 ------
@@ -257,18 +264,27 @@ event                  outcome
 ``rst_n`` low           pipeline, bins, result FIFO, sequencer, credits and
                        saturation flags are emptied. ``act_ready``, ``wgt_ready``
                        and ``res_valid`` are low. The ring runs on unchanged.
+                       A weight write accepted fewer than 16 cycles before the
+                       reset takes effect may be lost, but never in part.
 first cycles after     ``wgt_ready`` rises at the first edge after the reset
 ``rst_n`` rises        ends (see "Writes against dot products"). ``act_ready``
-                       stays low until the core has taken the ring's
-                       configuration (about 10 ``ring_clk`` cycles with the
-                       ring running), so the first dot product uses it. A ring
-                       write made during the core reset, after the ring has
-                       offered its registers again, is taken at a later
-                       boundary, once TAKEN moves. The weights are kept.
+                       stays low until the core holds the values that LENGTH
+                       and SCALE hold, so the first dot product uses them,
+                       including any written during the core reset. The core
+                       takes every configuration that the ring offers in turn,
+                       and ``act_ready`` rises once STATUS[1] has fallen, so
+                       TAKEN already counts every take when it rises (about 12
+                       ``ring_clk`` cycles after ``rst_n`` rises when a write
+                       was made during the reset). A ring reset before that
+                       point returns LENGTH and SCALE to their defaults, and the
+                       first dot product then uses the defaults. The weights
+                       are kept.
 ``ring_rst_n`` low      LENGTH, SCALE and TAKEN return to their defaults and any
                        byte in the ring is lost. ``ring_in_ready`` and
                        ``ring_out_valid`` are low. The core runs on with its
-                       configuration and keeps its saturation flags.
+                       configuration and keeps its saturation flags. A take in
+                       flight at the reset is not counted, and the take of the
+                       defaults counts one.
 first cycles after     ``ring_in_ready`` rises 4 ``ring_clk`` cycles after node 0
 ``ring_rst_n`` rises    leaves reset, once every node has. The core takes the
                        defaults at its next boundary between dot products.
@@ -276,5 +292,7 @@ first cycles after     ``ring_in_ready`` rises 4 ``ring_clk`` cycles after node 
 
 Both resets are asynchronous at the pins and synchronised with two flip-flops
 in each level, so a reset takes effect two cycles of its clock after the pin
-falls and ends two or three cycles after it rises. The clocks must run during
-reset.
+falls and ends two or three cycles after it rises. Each reset pin must stay
+low for at least two cycles of its clock. The clocks must run during reset.
+Each ready falls at the edge at which its reset takes effect, so a transfer at
+that edge still takes place and is lost with the pipeline.

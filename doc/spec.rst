@@ -330,8 +330,14 @@ and for ``cfg_seen`` and ``cfg_ack`` to read low, before it loads the defaults.
 The core therefore never samples a word that is changing, even when it still
 sees the old request for two cycles after the reset.
 
-After a core reset ``act_ready`` stays low until the core has taken a word,
-so the first dot product after the reset always uses the ring's configuration.
+Node 0 also drives ``cfg_busy``, a registered copy of its offer, load and
+request (STATUS[1]), which the core synchronises in two stages. The level is
+high from before each request until after its acknowledge, so it is high
+whenever the core takes a word. After a core reset ``act_ready`` stays low
+until the core has taken a word and then reads ``cfg_busy`` low. A write to
+the length or the scale during the core reset is therefore taken before the
+first beat, and the first dot product after the reset always uses the values
+that the ring's registers hold.
 
 Status and the saturation flags
 -------------------------------
@@ -719,8 +725,9 @@ Power
 The slices have M1 and M2 rails, M5 and M6 straps, and M5 straps over each
 SRAM's M4 pins. The top has M5 and M6 straps in the spine, M7 straps to reach
 the slices' M6 pins, and an M8 and M9 mesh over the whole die. The IR analysis
-feeds the unit from the accelerator's bump array, every 50 um for each rail,
-with each bump modelled as its 16 um pad. Each SRAM draws 3.5 mW at full read
+assumes a bump array on M9, one VDD and one VSS bump every 50 um, each
+modelled as its 16 um pad. The requirements give no feed, so this array is an
+assumption that the integrator must confirm. Each SRAM draws 3.5 mW at full read
 rate, which the analysis adds to what the SRAM's Liberty gives. The
 specification's static drop of 3% per rail is shared out as 1% in the slice and
 2% in the top, since the drops of the levels add.
@@ -735,3 +742,10 @@ last changes before the freeze were the finalizer's input register (the
 drain-to-finalizer wire of the placed top, 11.6 ps at 909 ps) and the reset
 guard of the slice's two assertions (they fired before the first reset in the
 top's gate-level simulation, which starts from arbitrary states).
+
+One change has been made after the freeze, at commit 44dfee8, for a bring-up
+in which the first dot products after a core reset were framed with the
+configuration that the ring had offered before a later write (see
+"Configuration crossing"). It touches only the top's node 0, the core side
+of the crossing and the sequencer, and every revision was laid out again
+from it.
