@@ -432,6 +432,12 @@ module lmu_tb;
 
   int taken_model;
 
+  // TAKEN read whose data byte waits for act_ready after a core reset
+  bit ready_read_waits;
+  int ready_read_tag;
+  logic [7:0] ready_read_count;
+  int ready_read_edge;
+
   // Initial state
   initial begin
     errors = 0;
@@ -547,6 +553,10 @@ module lmu_tb;
     ring_fired = 0;
     ring_tags = 0;
     taken_model = 0;
+    ready_read_waits = 0;
+    ready_read_tag = 0;
+    ready_read_count = '0;
+    ready_read_edge = 0;
     flag_events.push_back('{start_ps: 0, end_ps: 0, set: 0, lanes: '1});
   end
 
@@ -707,6 +717,11 @@ module lmu_tb;
     if (beat_ready && core_waits_config) begin
       core_waits_config = 0;
       core_ready_edge = edge_index - core_rise;
+      if (ready_read_waits) begin
+        ring_queue.push_back('{value: 8'h3C, tag: ready_read_tag, checked: 1, expect_value: ready_read_count,
+                               expect_mask: 8'hFF});
+        ready_read_waits = 0;
+      end
     end
 
     // Transfers
@@ -1096,6 +1111,9 @@ module lmu_tb;
       return;
     end
     sent = ring_queue[0];
+    if (sent.tag == ready_read_tag) begin
+      ready_read_edge = cycle - core_rise;
+    end
     entry.value = in_byte;
     entry.tag = sent.tag;
     entry.enter_cycle = sampled;
@@ -1360,6 +1378,15 @@ module lmu_tb;
 
   function automatic void ring_model_read(int node, int register);
     void'(ring_frame(header(0, node, register), 8'h96, 0, '0, '0));
+  endfunction
+
+  // The header goes in now and the data byte at the first ring edge after act_ready is seen high, so the
+  // register is read as early as the ports allow
+  function automatic void ring_read_at_ready(logic [7:0] count);
+    ring_header_only(header(0, 0, 3));
+    ready_read_waits = 1;
+    ready_read_tag = ring_tags;
+    ready_read_count = count;
   endfunction
 
   task automatic ring_wait_idle();
@@ -2234,8 +2261,26 @@ module lmu_tb;
     wait_idle();
     $display("short core reset: act_ready high at edge %0d after rst_n rose", core_ready_edge);
 
+    // A long core reset, in which the ring offers its registers again, with beats offered as it ends. The
+    // TAKEN read that meets act_ready's rise already counts the take.
+    ring_read(0, 3, value);
+    taken_before = int'(value);
+    core_reset_begin();
+    wait_ring(12);
+    ring_expect(0, 2, 8'h02);
+    ring_read_at_ready(8'(taken_before + 1));
+    ring_wait_idle();
+    push_dot(128);
+    wait_cycles(2);
+    core_reset_end();
+    wait_for(UNTIL_REPLY, ready_read_tag);
+    wait_idle();
+    $display("long core reset: act_ready high at edge %0d after rst_n rose, TAKEN read after edge %0d",
+             core_ready_edge, ready_read_edge);
+
     // A LENGTH write inside a core reset, after the ring has offered its registers again, with beats offered
-    // as the reset ends. The write has passed node 0 before rst_n rises, so the first dot product uses it.
+    // as the reset ends. The write has passed node 0 before rst_n rises, so the first dot product uses it,
+    // and the TAKEN read that meets act_ready's rise counts both takes.
     configure(32, 45);
     ring_read(0, 3, value);
     taken_before = int'(value);
@@ -2244,16 +2289,19 @@ module lmu_tb;
     ring_expect(0, 2, 8'h02);
     ring_write(0, 0, 8'd63);
     ring_check(0, 0, 8'd63);
+    ring_read_at_ready(8'(taken_before + 2));
     ring_wait_idle();
     core_length = 64;
     push_dot(64);
     push_dot(64);
     wait_cycles(2);
     core_reset_end();
+    wait_for(UNTIL_REPLY, ready_read_tag);
     wait_idle();
     ring_read(0, 3, value);
-    $display("LENGTH written in a core reset: act_ready high at edge %0d after rst_n rose, TAKEN %0d to %0d",
-             core_ready_edge, taken_before, value);
+    $display("LENGTH written in a core reset: act_ready high at edge %0d after rst_n rose, TAKEN read after edge %0d",
+             core_ready_edge, ready_read_edge);
+    $display("LENGTH written in a core reset: TAKEN %0d to %0d", taken_before, value);
     settle_config(taken_before, 2);
   endtask
 
@@ -2405,6 +2453,33 @@ module lmu_tb;
     ring_read(0, 3, value);
     $display("bring-up: act_ready high at edge %0d after rst_n rose, TAKEN %0d", core_ready_edge, value);
     settle_config(0, 3);
+
+    // A ring reset that takes effect just after the core's first take after a long core reset, while the
+    // take's acknowledge is still crossing. LENGTH and SCALE return to their defaults, and the first dot
+    // product uses them and not the 64 beats that the core took.
+    configure(64, 45);
+    core_reset_begin();
+    wait_ring(12);
+    ring_expect(0, 2, 8'h02);
+    ring_wait_idle();
+    core_length = 32;
+    core_scale = 0;
+    push_dot(32);
+    push_dot(32);
+    push_dot(32);
+    ring_reset_begin();
+    @(negedge ring_clk);
+    core_reset_end();
+    wait_ring(4);
+    ring_reset_end();
+    while (!ring_in_ready) begin
+      wait_ring(1);
+    end
+    wait_idle();
+    ring_expect(0, 0, 8'd31);
+    ring_expect(0, 1, 8'd0);
+    settle_config(0, 1);
+    $display("ring reset after the first take: act_ready high at edge %0d after rst_n rose", core_ready_edge);
   endtask
 
   // Arithmetic extremes, cases from the Python model, and saturation flags over the ring
