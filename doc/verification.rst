@@ -33,9 +33,18 @@ ring           frames, hop counts, LENGTH clamp, STATUS, TAKEN, scale and length
                credit (R4)
 core_reset     ``rst_n`` alone in mid-traffic, one and two ring writes inside the
                reset, accesses in the first cycle after it, the weight
-               direction of an idle unit after a reset (R2, S2)
+               direction of an idle unit after a reset, a two-cycle reset
+               with a dot product offered as it ends, a LENGTH write inside
+               the reset whose first dot product is checked at 64 beats, and
+               a TAKEN read whose data byte passes node 0 as ``act_ready``
+               rises and must count every take (R2, S2)
 ring_reset     ``ring_rst_n`` alone in mid-traffic, after one and two writes, a
-               frame in the first cycle ``ring_in_ready`` is high (R2, S1, S5)
+               frame in the first cycle ``ring_in_ready`` is high, the
+               bring-up with LENGTH 99 and SCALE 40 written while ``rst_n`` is
+               low and 100-beat vectors offered as it rises (every result
+               checked, the first 16 cycles after beat 99), and a ring reset
+               during the first take after a core reset, after which the
+               first dot product must use the defaults (R2, S1, S5)
 extremes       zero codes, bin saturation both ways, underflow, output
                saturation and underflow, 32 and 256 beats, saturation on the
                last beat of 20 dot products, masked clears, clears written
@@ -345,6 +354,20 @@ Not run
 
 Functional patterns through the scan chains (capture), and any fault
 coverage figure, are not run.
+
+Sign-off's mutant draw did not reach the lines that hold ``act_ready`` after
+a core reset until node 0's busy level falls. Ten mutants of those lines
+were run by hand with ``scripts/revision3_bench.py mutants`` and a scratch
+list that is not kept; three survived at first (the busy level without its
+request term, without its load term, and with a reset value of 0), and the
+TAKEN read and the ring reset case in the table above were added for them.
+Each now fails in all seven ring clock phases of the bench. Two margins are
+thin. In the worst phase the TAKEN read passes node 0 at the same ring edge
+at which a mutant's count would move, so one more ring cycle of delay in
+the bench would let the first two mutants through. The ring reset case hits
+its window (the reset lands 4.4 to 5.1 ns after the core's take, before the
+acknowledge is counted) only by the bench's timing, which was shown with
+internal prints and is not checked at the ports.
 
 Sign-off's DRC reads a draw of windows in each run: 36 of the slice's 121
 and 275 of the top's 1,372. On the release databases we ran it again with
