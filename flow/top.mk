@@ -14,7 +14,7 @@ TOP_SLICE_LIB ?= $(SLICE_BUILD)/abstract/$(SLICE)_ss.lib
 TOP_SLICE_LIBS = $(TOP_SLICE_LIB) $(subst _ss.lib,_ff.lib,$(TOP_SLICE_LIB))
 
 # Stages in order, each saving build/lmu_top/STAGE.odb (synthesis: synth.v)
-TOP_STAGES := synth scan floorplan macros pins power taps place stitch cts grt route eco1 eco2 eco final
+TOP_STAGES := synth scan floorplan macros pins power taps place stitch cts grt route eco1 eco2 eco3 eco final
 top_output = $(TOP_BUILD)/$(1).$(if $(filter synth,$(1)),v,odb)
 
 .PHONY: top top-picture top-clock-picture top-ir top-times top-clean floorplan-check floorplan-check-bad
@@ -62,6 +62,7 @@ top_inputs_grt := $(TOP_COMMON) flow/top_global_route.tcl flow/top_scan_enable.t
 top_inputs_route := $(TOP_COMMON) flow/detail_route.tcl flow/routing.tcl $(TOP_SLICE_LIBS)
 top_inputs_eco1 := $(TOP_COMMON) flow/top.mk flow/eco.tcl flow/routing.tcl flow/top_scan_enable.tcl $(TOP_SDC) $(TOP_SLICE_LIBS)
 top_inputs_eco2 := $(top_inputs_eco1) constraints/$(TOP).func_repair.sdc
+top_inputs_eco3 := $(top_inputs_eco1) constraints/$(TOP).func_slew.sdc
 top_inputs_eco := $(top_inputs_eco1) flow/eco_round.tcl flow/top_slew_swap.tcl
 top_inputs_final := $(TOP_COMMON) flow/final.tcl $(TOP_SDC) $(TOP_SLICE_LIB)
 top_inputs_gds := flow/platform.tcl flow/stream.py $(SLICE_BUILD)/final.gds $(TOP_SLICE_LEF)
@@ -77,7 +78,7 @@ $(TOP_BUILD)/hash/%.sha: FORCE
 # The slice's views are built before the stages that read them; only
 # placement and the drop estimate use its timing
 $(TOP_BUILD)/hash/scan.sha: $(TOP_SLICE_LEF)
-$(foreach stage,floorplan macros pins power taps place stitch cts grt route eco1 eco2 eco final picture ir,$(TOP_BUILD)/hash/$(stage).sha): $(TOP_SLICE_LIBS)
+$(foreach stage,floorplan macros pins power taps place stitch cts grt route eco1 eco2 eco3 eco final picture ir,$(TOP_BUILD)/hash/$(stage).sha): $(TOP_SLICE_LIBS)
 $(TOP_BUILD)/hash/stitch.sha: $(SLICE_BUILD)/reports/scan_chains.txt
 $(TOP_BUILD)/hash/gds.sha: $(SLICE_BUILD)/final.gds
 
@@ -158,8 +159,20 @@ $(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco1.odb $(TOP_BUILD)/hash/eco2.sha
 	$(call top_run,eco2,ECO_INPUT=eco1 ECO_OUTPUT=eco2 ECO_SLEW_MARGIN=20 ECO_REROUTE=all ECO_SDC_FUNC=constraints/$(TOP).func_repair.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS) flow/eco.tcl)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/hash/eco.sha
-	$(call top_run,eco,ECO_INPUT=eco2 ECO_OUTPUT=eco ECO_EDITS=flow/top_slew_swap.tcl ECO_SDC_FUNC=constraints/$(TOP).func.sdc \
+# Each full reroute can lengthen a net that a slice drives, and no flavour
+# swap mends a slice's output pin. In run top-14 the second pass's reroute
+# doubled one drain net's wire (17.9 to 32.0 fF) and left its register's D
+# pin at 320.97 ps. A third pass repairs only what is over a limit on the
+# second pass's extracted wires (constraints/lmu_top.func_slew.sdc) and
+# routes only the nets that it changed, so no other wire moves. With a 10%
+# slew margin and hold repaired to 13 ps, it changed 82 nets in the spine
+# and left 16 router markers that two more rounds did not clear.
+$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb $(TOP_BUILD)/hash/eco3.sha
+	$(call top_run,eco3,ECO_INPUT=eco2 ECO_OUTPUT=eco3 ECO_SDC_FUNC=constraints/$(TOP).func_slew.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS) flow/eco.tcl)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco3.odb $(TOP_BUILD)/hash/eco.sha
+	$(call top_run,eco,ECO_INPUT=eco3 ECO_OUTPUT=eco ECO_EDITS=flow/top_slew_swap.tcl ECO_SDC_FUNC=constraints/$(TOP).func.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS) flow/eco_round.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/hash/final.sha
