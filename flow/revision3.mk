@@ -109,7 +109,7 @@ top-r3-clean:
 r3_top_inputs_synth := flow/platform.tcl flow/synth.tcl flow/rtl_files.tcl flow/top_blackbox.tcl $(R3_SOURCES)/hash/sources.sha
 r3_top_inputs_probe := $(TOP_COMMON) scripts/revision3_probe.tcl $(R2_TOP_SLICE_LIBS)
 r3_top_inputs_eco := flow/platform.tcl flow/common.tcl flow/revision3_eco.tcl
-r3_top_inputs_route := flow/common.tcl flow/revision3_route.sh flow/revision3_route.py flow/revision3_splice.py \
+r3_top_inputs_route := flow/common.tcl flow/revision3_route.sh flow/revision3_route.py flow/revision3_keepouts.py flow/revision3_splice.py \
 	flow/revision3_check.tcl
 r3_top_inputs_final := $(TOP_COMMON) flow/routing.tcl flow/revision3_final.tcl $(R2_TOP_SLICE_LIB)
 r3_top_inputs_gds := flow/platform.tcl flow/stream.py $(R2_SLICE_BUILD)/final.gds

@@ -17,8 +17,12 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 
-set channel [open $build_dir/changed_nets.txt]
-set changed [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+set routed_nets $build_dir/changed_nets.txt
+if {[info exists ::env(ROUTE_NETS)]} {
+  set routed_nets $::env(ROUTE_NETS)
+}
+set channel [open $routed_nets]
+set changed [lsort -unique [lsearch -all -inline -not [split [read $channel] "\n"] {}]]
 close $channel
 
 # Boxes around the changed nets' wires and pins, 2 um wider on each side so
@@ -90,6 +94,7 @@ close $channel
 # The router's check, one box at a time, in database units
 set report_lines {}
 set keepouts {}
+set freed {}
 set total 0
 set index 0
 foreach box $boxes {
@@ -124,6 +129,14 @@ foreach box $boxes {
     }
     incr count
     lappend report_lines "box $index: $type on $layer at ($x1, $y1) - ($x2, $y2), $srcs"
+    # A held net beside the marker is routed too in the next pass, where the
+    # router sees both nets' rules; supplies and clock tree nets stay held,
+    # and the marker then becomes a keep-out
+    set held [lmap name $names {expr {$name ni $changed && $name ni {VDD VSS} && ![string match clknet_* $name] ? $name : [continue]}}]
+    if {[llength $held]} {
+      lappend freed {*}$held
+      continue
+    }
     lappend keepouts [list $layer [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
       [expr {round($x2 * $units)}] [expr {round($y2 * $units)}] $ours]
   }
@@ -146,6 +159,14 @@ foreach keepout $keepouts {
   puts $channel $keepout
 }
 close $channel
+if {[info exists ::env(ROUTE_NETS)]} {
+  set channel [open $::env(ROUTE_NETS) a]
+  foreach name [lsort -unique $freed] {
+    puts $channel $name
+    puts "revision3_check: $name is routed in the next pass"
+  }
+  close $channel
+}
 
 puts "revision3_check: markers on changed nets $total"
 exit [expr {$total > 0 ? 2 : 0}]

@@ -25,7 +25,8 @@ design = Design(tech)
 design.readDef(os.path.join(build_dir, "edit.def"))
 block = design.getBlock()
 
-with open(os.path.join(build_dir, "changed_nets.txt")) as handle:
+# The patch's changed nets, and any net that an earlier pass freed
+with open(os.environ.get("ROUTE_NETS", os.path.join(build_dir, "changed_nets.txt"))) as handle:
     changed = set(line.strip() for line in handle if line.strip())
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:

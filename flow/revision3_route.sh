@@ -2,18 +2,23 @@
 # Revision 3's routing stage: route the changed nets in a scratch session
 # (flow/revision3_route.py), splice them into the patched database
 # (flow/revision3_splice.py), and run the router's check on the spliced
-# database (flow/revision3_check.tcl). A marker on a changed net becomes a
-# keep-out of the next pass. Stops at the first clean pass; fails when the
-# router leaves a marker, or after ROUTE_PASSES passes with markers left.
-# Environment: BUILD_DIR, THREADS, ROUTE_LEFS, OPENROAD; ROUTE_PASSES (4).
+# database (flow/revision3_check.tcl). A pass whose router left a marker is
+# not spliced. For a marker of either kind on a changed net, a held net
+# that it names is routed too in the next pass (its wire may move, on M2 to
+# M4 only), and a marker against a supply, a clock tree net or another
+# routed net becomes a keep-out. Stops at the first clean pass; fails after
+# ROUTE_PASSES passes (8) with markers left.
+# Environment: BUILD_DIR, THREADS, ROUTE_LEFS, OPENROAD; ROUTE_PASSES.
 set -euo pipefail
 
-passes=${ROUTE_PASSES:-4}
+passes=${ROUTE_PASSES:-8}
 logs=$BUILD_DIR/logs
 reports=$BUILD_DIR/reports
 mkdir -p "$logs" "$reports"
 export ROUTE_KEEPOUTS=$BUILD_DIR/route_keepouts.txt
 : > "$ROUTE_KEEPOUTS"
+export ROUTE_NETS=$BUILD_DIR/route_nets.txt
+cp "$BUILD_DIR/changed_nets.txt" "$ROUTE_NETS"
 rm -f "$reports"/revision3_check_pass*.txt "$BUILD_DIR/eco.odb"
 
 for pass in $(seq 1 "$passes"); do
@@ -24,7 +29,11 @@ for pass in $(seq 1 "$passes"); do
   markers=$(grep -c 'violation type' "$reports/revision3_route_drc.rpt" || true)
   if [ "$markers" != 0 ]; then
     echo "revision3_route: pass $pass: the router left $markers markers, see $reports/revision3_route_drc.rpt"
-    exit 1
+    cp "$reports/revision3_route_drc.rpt" "$reports/revision3_route_drc_pass$pass.rpt"
+    python3 flow/revision3_keepouts.py "$reports/revision3_route_drc.rpt" "$ROUTE_NETS" "$BUILD_DIR/edit.def" \
+      "$BUILD_DIR/route_freed.txt" >> "$ROUTE_KEEPOUTS" || exit 1
+    cat "$BUILD_DIR/route_freed.txt" >> "$ROUTE_NETS"
+    continue
   fi
   $OPENROAD -python -no_init -no_splash -exit flow/revision3_splice.py > "$logs/splice_pass$pass.log" 2>&1 \
     || { tail -20 "$logs/splice_pass$pass.log"; exit 1; }

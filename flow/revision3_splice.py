@@ -17,8 +17,18 @@ target = target_db.getChip().getBlock()
 source = source_db.getChip().getBlock()
 tech = target_db.getTech()
 
+with open(os.environ.get("ROUTE_NETS", os.path.join(build_dir, "changed_nets.txt"))) as handle:
+    changed = sorted(set(line.strip() for line in handle if line.strip()))
+
+# A net that a pass freed keeps revision 2's wire in the patched database
+# until its new wire replaces it
 with open(os.path.join(build_dir, "changed_nets.txt")) as handle:
-    changed = sorted(line.strip() for line in handle if line.strip())
+    patched = set(line.strip() for line in handle if line.strip())
+for name in changed:
+    net = target.findNet(name)
+    if name not in patched and net is not None and net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+        print(f"revision3_splice: {name}: revision 2's wire removed, the route's wire replaces it")
 
 
 def target_via(via):
