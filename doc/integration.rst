@@ -4,9 +4,13 @@ LMU integration notes
 The LMU is delivered as one hard block, ``lmu_top``, with its eight slices
 already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
-"LMU interface". Revisions 1 and 2 are signed off at both levels in
-release 1.1. Revision 3 is not yet signed off. The figures that rest on estimates are
-marked so.
+"LMU interface". Every figure here comes from the build of all three
+revisions on the RTL of 44dfee8 (runs top-14, top-14-r2 and top-r3-4, on
+slice-13). In that build both levels of revisions 1 and 2 pass sign-off,
+and revision 3's top fails one check (its frozen M5 and V4). No ``make
+signoff`` run from an empty build folder has passed yet on this RTL, so the
+block is not signed off and the last release, 1.1, predates it. The figures
+that rest on estimates are marked so.
 
 Clocks and resets
 -----------------
@@ -24,15 +28,14 @@ shorter pulse can reach one level and not another.
 The clock insertion delay from the ``clk`` pin to any flip-flop or SRAM is
 specified at no more than 595 ps, with a skew within 100 ps, to match the
 activation buffer and the router on the tile's clock root. Inside a slice
-the tree takes 226 ps at SS on average (sign-off's mean arrival), 244.5 ps
-to the latest sink, with 48 ps of skew (slice-9). At the
-top a trunk and a symmetric spine reach all eight slice ``clk`` pins within
-1 ps of each other, and the top's own registers are delayed to the slices'
-internal insertion. On the routed top (top-8, flat timing of both levels
-by ``scripts/flat_sta.tcl``) the insertion is 411.0 ps at SS, 317.2 ps at
-TT and 264.6 ps at FF, with a skew of 48.3 ps at SS over every flip-flop
-and SRAM; the slice ``clk`` pins lie within 1.8 ps of each other. Revision
-2 keeps both trees as they are.
+the tree takes 242.0 ps at SS to the latest sink, with 46.2 ps of skew
+(slice-13, alone in flat timing). At the top a trunk and a symmetric spine
+reach all eight slice ``clk`` pins, and the top's own registers are delayed
+to the slices' internal insertion. On the routed top (top-14, flat timing
+of both levels by ``scripts/flat_sta.tcl``) the insertion is 415.9 ps at
+SS, 318.1 ps at TT and 265.1 ps at FF, with a skew of 57.0 ps at SS over
+every flip-flop and SRAM; the slice ``clk`` pins lie within 7.1 ps of each
+other at SS. Revisions 2 and 3 keep both trees as they are.
 
 Bring-up
 --------
@@ -75,7 +78,9 @@ section "Activation and result streams").
 Nothing changes at the pins in revision 3. The outline, pin map, power grid,
 clock trees and every view of the slice (GDS, LEF, Liberty, netlist, SPEF and
 SDC) are revision 2's. Only the top changes, in metal and vias, so the top's
-GDS, netlist, parasitics and constraints are revision 3's own.
+GDS, netlist, parasitics and constraints are revision 3's own. Its GDS
+differs from revision 2's on M1 to M5 and V1 to V4 and on no base layer
+(``mask_list.txt`` in its hand-off folder).
 
 Port timing
 -----------
@@ -149,19 +154,22 @@ mesh. Each SRAM draws 3.5 mW at the full read rate. The static drop is
 specified at 3% per rail, of which the block keeps 1% inside each slice and 2%
 in the top.
 
-=======================  ===================  ===================
-figure                   first revision       second revision
-=======================  ===================  ===================
-slice power, workload    28.1 mW (slice-9)    28.9 mW (slice-9-r2)
-slice static drop        0.49% (slice-9)      0.51% (slice-9-r2)
-top power, workload      246.9 mW (top-8)     253.8 mW (top-8-r2)
-top static drop          1.26% (top-8)        1.29% (top-8-r2)
-=======================  ===================  ===================
+=======================  ====================  ====================
+figure                   first revision        second revision
+=======================  ====================  ====================
+slice power, workload    28.2 mW (slice-13)    29.0 mW (slice-13-r2)
+slice static drop        0.48% (slice-13)      0.50% (slice-13-r2)
+top power, workload      247.7 mW (top-14)     254.6 mW (top-14-r2)
+top static drop          1.26% (top-14)        1.30% (top-14-r2)
+=======================  ====================  ====================
 
 Every power and drop figure is an estimate, since the SRAM has a typical
-timing view only and its power is the specification's 3.5 mW a macro. The
-top's power counts each slice at its own run's figure; all figures are
-sign-off's, from ``make signoff`` on 31ad24d (release 1.0).
+timing view only and its power is the specification's 3.5 mW a macro, and
+the drop also rests on the bump array above. The top's power counts each
+slice at its own run's figure. The drop is the worse rail's (VSS). All
+figures are sign-off's, from the runs of the build named at the top of
+this note. The slice's worst hold path at FF in the first revision (+12.9
+ps) ends on SRAM 0's write-data pin, so that figure is an estimate too.
 
 Hand-off views
 --------------
@@ -213,16 +221,15 @@ as the timer propagates it, and no latency is assumed.
 three corners at once, and the file names that one. Its header and
 ``sdc/reference_pins.txt`` give the pin and its offset from the mean at each
 corner, for the build that the folder was written from. Those of the
-record's build, the slice from its final database and the top from its
-routed database before the ECO stage:
+build above (revision 1's hand-off of slice-13 and top-14):
 
 =========  ==========  ==============================================  =============  =============  =============
 level      clock       reference pin                                   SS             TT             FF
 =========  ==========  ==============================================  =============  =============  =============
 lmu_slice  clk         ``g_lane[1].u_lane.product_low[1][6]_reg/CLK``  224.5, -0.35   163.3, +0.18   129.4, +0.30
 lmu_slice  ring_clk    ``u_sat_status.held_mask[3]_reg/CLK``           73.1, -0.02    51.8, -0.03    40.3, -0.04
-lmu_top    clk         ``u_result_fifo.entries[9][2]_reg/CLK``         394.4, +0.10   298.9, +0.07   245.1, +0.02
-lmu_top    ring_clk    ``u_config_node.taken[6]_reg/CLK``              273.9, +0.81   213.2, +0.44   179.0, +0.18
+lmu_top    clk         ``g_column[2].north_through_data[50]_reg/CLK``  392.5, -0.15   297.1, -0.08   243.2, -0.05
+lmu_top    ring_clk    ``u_config_node.scale[5]_reg/CLK``              278.4, +0.49   217.1, +0.18   182.7, -0.05
 =========  ==========  ==============================================  =============  =============  =============
 
 Each cell is the mean arrival, counted from the level's clock port, and the
@@ -239,8 +246,8 @@ top (run record "Hand-off SDC files").
 At the tile, the budgets assume that the activation buffer and the router
 take their clock edge when the block's reference register does. The edge
 reaches the block's ``clk`` pin first and the reference register of
-``lmu_top`` 394.4 ps later at SS, 298.9 ps at TT and 245.1 ps at FF (for
-``ring_clk``, 273.9, 213.2 and 179.0 ps). The tile's clock root must
+``lmu_top`` 392.5 ps later at SS, 297.1 ps at TT and 243.2 ps at FF (for
+``ring_clk``, 278.4, 217.1 and 182.7 ps). The tile's clock root must
 therefore reach those registers outside the block that much after it
 reaches ``clk``. A root that differs moves every budget by the difference.
 For example, a root that reaches them 10 ps earlier gives every input of the
@@ -263,8 +270,7 @@ Test
 gate. The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, and chain
 ``2s + i`` starts with chain ``i`` of slice ``s``. Chains are 2,056 or 2,057
 elements long: 2,054 to 2,057 flip-flops and up to two lockup latches
-(32,907 in all: 32,889 flip-flops, the 72 spare flip-flops among them, and
+(32,911 in all: 32,893 flip-flops, the 72 spare flip-flops among them, and
 18 lockup latches); the slice's part is 1,744 elements of
-chain 0 and 1,747 of chain 1. These are the figures of run top-13 (release
-1.1); release 1.0, without spares, had chains of 2,052 or 2,053. The flow
+chain 0 and 1,747 of chain 1. These are the figures of run top-14. The flow
 lists each chain's order in ``build/lmu_top/reports/scan_chains.txt``.

@@ -9,25 +9,25 @@ named below hold the tools' own lines.
 Release 1.2 (not yet released)
 ------------------------------
 
-Release 1.2 adds revision 3, a metal-only functional change on revision
-2's top with release 1.1's spare cells: an underflow of a nonzero total
-returns ``{s, 1}`` (0x01 or 0x81) instead of 0x00, and register 4 of ring
-node 0 is REVISION and reads 3 (doc/spec.rst, "Revisions"). Revisions 1 and
-2 build as released. The RTL, model and testbench changes are patches
-under ``eco/revision3/``, applied to copies in the build folder.
+Release 1.2 mends the configuration after a core reset in every revision:
+``act_ready`` now stays low until the core holds the values that LENGTH
+and SCALE hold, so a write made during the reset is used by the first dot
+product (doc/interface.rst, "Resets"; RTL of 44dfee8, the one change after
+the RTL freeze). Every revision's top is laid out again from it. It also
+adds revision 3, a metal-only functional change on revision 2's top with
+the spare cells: an underflow of a nonzero total returns ``{s, 1}`` (0x01
+or 0x81) instead of 0x00, and register 4 of ring node 0 is REVISION and
+reads 3 (doc/spec.rst, "Revisions"). The RTL, model and testbench changes
+of revision 3 are patches under ``eco/revision3/``, applied to copies in the
+build folder.
 
-It has no commit yet. Run top-r3-3 (flow of a36ddde) built revision 3 with
-17 spare cells and 38 changed nets, 36 of them routed on M2 to M4 in three
-checked passes with 0 router markers, changed only M1 to M4 and V1 to V3,
-and passed every own check. ``signoff run signoff/lmu_top_r3.toml
---record`` on it, after the rebuilt slice's own sign-off, gave SIGNOFF PASS
-(30 checks; SS setup +15.2 ps, FF hold +5.7 ps, 254.72 mW) and wrote
-revision 3's rows of runs/signoff.csv. ``make signoff`` from an empty build folder on
-commit f042647 signed off all five configurations with ``record`` passing,
-but failed two of its 38 steps: the windows DRC and its bad input crashed
-reading the kit's deck in an ASCII locale (runs/release-1.2.rst). The fix
-is in the commit after it, and the release needs ``make signoff`` again on a
-commit that holds it.
+It has no commit yet. On the build of runs top-14, top-14-r2 and top-r3-4
+(flow of fcab5a9), both levels of revisions 1 and 2 pass sign-off with
+``--record``, and revision 3's top fails its frozen check on one M4 to M5
+via that its ECO removed (signoff/pending). The release needs that mended
+and one ``make signoff`` run from an empty build folder that passes. The
+last such run, on commit f042647 with the RTL before the mend, failed two
+of its 38 steps (runs/release-1.2.rst).
 
 Release 1.1
 -----------

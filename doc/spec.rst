@@ -450,22 +450,22 @@ Size
 The requirements estimate the unit at about 230,000 placed cells and 32
 SRAMs, from 27,000 cells a slice and 14,000 in the top's own logic with the
 planned 8 lanes. We build 6 lanes, the nearest setting. The unit of
-release 1.1 (runs slice-13 and top-13) holds 279,747 placed cells and 24
-SRAMs, 1.22 times the estimated count; release 1.0 (slice-9 and top-8),
-without spare cells, held 276,015. A placed cell is a standard cell
+runs slice-13 and top-14 holds 279,640 placed cells and 24 SRAMs, 1.22
+times the estimated count; release 1.0 (slice-9 and top-8), without spare
+cells, held 276,015. A placed cell is a standard cell
 of the final database, tie cells included.
 
 =========  ======  ============  ===========  ==========================
 level      copies  placed cells  in the unit  requirements' estimate
 =========  ======  ============  ===========  ==========================
 slice      8       31,098        248,784      27,000 a slice (8 lanes)
-top        1       30,963        30,963       14,000
-unit                             279,747      230,000
+top        1       30,856        30,856       14,000
+unit                             279,640      230,000
 =========  ======  ============  ===========  ==========================
 
 Taps (1,352 in a slice and 10,332 in the top) and fill and decap cells
-(39,562 and 119,132) carry no logic and are not counted. The SRAMs and the
-slices are macros. With its taps the unit holds 300,895 cells. The first
+(39,562 and 119,205) carry no logic and are not counted. The SRAMs and the
+slices are macros. With its taps the unit holds 300,788 cells. The first
 full pass (runs slice-6 and top-3) held 267,626 placed cells. The later
 builds added the routed ECO's hold and slew buffers, the top's own clock
 tree, the ``scan_in`` repeaters and, in release 1.1, 2,578 spare cells

@@ -156,3 +156,35 @@ lmu_top_r2** (30 passed; ``frozen``, ``goals`` and DRC on its draw among
 them), setup +15.2 ps, hold +5.7 ps, power 254.7 mW, changed cells
 0.0646%. Flat timing of revision 2 passed all 10 checks (func setup +9.3
 ps at SS, hold +5.7 ps at FF; runs/top-route.rst, "top-13").
+
+top-14-r2: on the top laid out from the mended RTL
+--------------------------------------------------
+
+Revision 2 on top-14 and slice-13-r2 (rebuilt unchanged). Revision 1 read
+-23.5 ps over 20 endpoints at 869.5 ps, and round 1's flavour swaps took it
+to +15.1 ps by the round's own report, so no second round ran:
+
+==============  ==========  ==========  ==========  =====================  ============
+database        SS setup    SS setup    FF hold     added / resized /      SLVT cells
+                WNS         TNS         WNS         moved
+==============  ==========  ==========  ==========  =====================  ============
+top-14, r1      -23.5       -187.2      +12.5       0 / 0 / 0              56 (0.18%)
+round 1         +15.1       0.0         +12.5       0 / 90 / 0 (0.29%)     146 (0.47%)
+==============  ==========  ==========  ==========  =====================  ============
+
+Shares are of revision 1's 30,856 standard cells, spares included. Round 1
+took 90 swaps where top-13's took 20, from a similar start; the difference
+was not looked into, and the share stays far under the 4% limit.
+Sign-off with ``--record``: **SIGNOFF PASS lmu_top_r2** (30 passed;
+``frozen``, ``equiv``, ``goals`` and DRC on its draw among them), setup
++15.1 ps, hold +12.5 ps, power 254.63 mW, changed cells 0.29%.
+
+Flat timing of revision 2 (``make flat-sta-r2``) passed all 10 checks, but
+its setup margin at SS is thin: +0.4 ps on ``scan_in[8]`` into the first
+scan flip-flop of ``u_slice_4`` (``g_sram[0].u_sram.write_data[4]_reg/SI``),
+the path that the slice's scan-input swaps mended in release 1.1 (+9.3 ps
+there). The next path reads +9.8 ps (``scan_in[9]``) and the first
+functional one +15.1 ps. The top's own view passes these paths with the
+slice's timing model; flat timing counts the input budget from the mean
+clock arrival over every flip-flop of the unit. Hold read +5.9 ps at FF,
+insertion 415.9 ps and skew 57.0 ps at SS, as in revision 1.

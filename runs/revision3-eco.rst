@@ -288,3 +288,79 @@ placement of markers (the report keeps one sample placement of a via cell,
 and the two sides sampled different ones); corrected, it found no new
 marker in either window (runs/revision3-flat-timing.rst). The other checks
 on revision 3 are in runs/revision3-flat-timing.rst.
+
+top-r3-4: on revision 2 of the top laid out from the mended RTL
+---------------------------------------------------------------
+
+``make top-r3`` made the same patch on top-14-r2 (runs/revision2-top.rst),
+with the flow of fcab5a9 and an empty revision 3 folder. The ECO script
+found its spares by region, kind and distance as before: 17 cells, 5 in
+``skew_2`` for the north finalizer, 5 in ``north_1`` for the south one and
+7 in ``ring_1`` for node 0's register 4, with 36 nets changed.
+
+The first routing run stopped in pass 1, since the stage fails on any
+marker of the scratch router:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_08030_ net:revision3_south_underflow_n
+           bbox = (264.1540, 139.0860) - (264.1910, 139.1040) on Layer M2
+
+The output pin of ``spare_north_1_nand2_1`` (Y, 264.10 to 264.31 by 139.08
+to 139.26 um) lies under the M2 wire of ``_08030_``, which the scratch
+session holds as fixed shapes. With the scratch router's markers made into
+keep-outs (a first change), the short moved one track (0.108 um) in pass 2
+and onto the clock leaf net ``clknet_leaf_30_u_north_finalizer.gated_clk``
+in pass 3, and four passes ended with markers. The committed change frees
+the held net instead: a marker of the scratch router or of the check on
+the spliced database that names a held signal net puts that net on the
+next pass's list, and the splice replaces its revision 2 wire. Supplies
+and clock tree nets stay held, and a marker against them still becomes a
+keep-out. A second run, which also turned the check's corner-spacing
+markers into keep-outs, ended after four passes with 4 router markers
+around ``_01386_``; with those nets freed as well, the third run was clean
+in three passes:
+
+.. code-block:: text
+
+   pass 1: the router left 1 markers; _08030_ is routed in the next pass
+   pass 2: 35 wires copied of 37 changed nets
+           markers on changed nets 4 (corner spacing on M2);
+           _00404_, _07838_, _08038_ and net10322 are routed in the next pass
+   pass 3: 39 wires copied of 41 changed nets; markers on changed nets 0; clean
+
+The route stage took 508 s, and the final stage found no router marker.
+``make mask-list-r3`` then read:
+
+.. code-block:: text
+
+   differing layers: 19/0 M1 drawing, 20/0 M2 drawing, 21/0 V1 drawing, 25/0 V2 drawing, 30/0 M3 drawing,
+                     35/0 V3 drawing, 40/0 M4 drawing, 45/0 V4 drawing, 50/0 M5 drawing
+   PASS mask-list: no base layer differs
+
+V4 differs by 2 shapes and M5 by 1. The tapped net ``_01386_`` (one of node
+0's address and hit nets) climbed to M5 through a via at (73.068, 151.308)
+in revision 2's route, and the ECO removes the whole wire of each net whose
+pins change and routes it again on M2 to M4. Sign-off's frozen check, which
+holds V4 and every layer above it, fails on that via (section "Sign-off of
+top-r3-4"). A route that keeps a tapped net's shapes above M4 would mend it;
+it was not made in this run.
+
+Timing of the changed endpoints by ``scripts/revision3_probe.tcl`` at
+869.5 ps, before (revision 2) and after:
+
+=========================  =====================  =====================
+endpoint                   revision 2, SS / FF    revision 3, SS / FF
+=========================  =====================  =====================
+north ``result[0]``/D      +106.9 / +50.6 ps      +67.0 / +41.8 ps
+north ``result[7]``/D      +128.7 / +30.2 ps      +684.1 / +37.8 ps
+south ``result[0]``/D      +78.1 / +43.2 ps       +0.5 / +47.2 ps
+south ``result[7]``/D      +84.2 / +46.0 ps       +610.9 / +47.8 ps
+node 0 byte bit 0/D        +1,936.6 / +77.8 ps    +1,903.3 / +49.2 ps
+node 0 byte bit 1/D        +1,924.0 / +80.6 ps    +1,897.6 / +53.6 ps
+=========================  =====================  =====================
+
+The south finalizer's ``result[0]`` keeps only +0.5 ps of setup at SS. Its
+spares lie 7 to 15 um from their anchors in ``north_1``, further than the
+north finalizer's in ``skew_2``, and the path now runs through two of them.

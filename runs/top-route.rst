@@ -749,3 +749,92 @@ both levels (the top's 274 spare cells, 0.88%, with no flip-flop resized
 this time), and ``make measure-bad`` failed its two damaged copies as it
 must. Scan shift passed through all 2 slice and 16 top chains
 (2,054 to 2,057 flip-flops, 0 or 2 lockup latches each).
+
+top-14: the top laid out from the mended RTL
+--------------------------------------------
+
+top-14 is the top rebuilt from synthesis on commit 44dfee8, whose RTL keeps
+``act_ready`` low after a core reset until node 0 is no longer busy
+(runs/core-reset-configuration.rst), on slice-13 rebuilt from an empty build
+folder (its sign-off figures and record equal release 1.1's). Synthesis gave
+30,856 placed cells at the end (30,963 in top-13). Global routing had no
+overflow and read +6.5 ps setup and +13.9 ps hold.
+
+The second routed pass stopped the flow at the flavour-swap pass:
+
+.. code-block:: text
+
+   Error: eco_round.tcl, 53 slew swap: g_column[0].u_column_node.north_data[145]_reg/D over the slew limit,
+          and its driver u_slice_0 (lmu_slice) has no faster flavour
+
+The pin read 320.97 ps against the 320 ps limit. Its net runs 116 um from
+slice 0's ``drain_data[145]`` pin to the column register, and the second
+pass's full reroute had given it 32.0 fF of wire where the first pass's
+route had 17.9 fF (174 ps), so the second pass's repair, which saw the
+first pass's wire, had nothing to mend. In top-13 the worst slew pin read
+318.3 ps. A slice's output pin has no flavour to swap, so a third routed
+pass (``eco3``, flow/top.mk) now repairs on the second pass's extracted
+wires and routes only the nets that it changed. Its constraints
+(``constraints/lmu_top.func_slew.sdc``) set the hold uncertainty 13 ps below
+the functional 8 ps, so that the stage's 13 ps hold margin buffers only
+paths that miss hold. A first trial of the pass with a 10% slew margin and
+the functional hold margin changed 82 nets in the spine and left 16 router
+markers (new nets against clock leaf nets and the drain nets) that two
+further rounds did not clear; it was stopped. The committed pass:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 22 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 30 hold buffers.
+   eco: 54 nets to reroute, 23 wires removed
+   Number of violations = 147. 4. 4. 0.    eco3: router markers 0
+
+The 22 hold endpoints are scan paths, which the repair times with
+``scan_en`` free, so the figures below (``scan_en`` at 0) do not show them.
+After the change to flow/top.mk, ``eco1`` was made again and came out
+byte for byte the same (MD5 c984ecca...); the run then went on from the
+saved ``eco2`` database.
+
+============================  ========  ========  ============  ============  ========
+figure (ps)                   route     eco1      eco2          eco3          eco
+============================  ========  ========  ============  ============  ========
+SS setup WNS                  +20.0     +18.8     +6.0 (+16.0)  +16.0         +16.0
+FF hold WNS                   +7.8      +11.5     +3.7          +12.5         +12.5
+pins over the slew limit      62        6         1             0             0
+instances changed             --        259       194           31            0
+router markers                0         0         0             0             --
+============================  ========  ========  ============  ============  ========
+
+(``eco2`` is timed against ``constraints/lmu_top.func_repair.sdc``, 10 ps
+tighter in setup, with the functional figure in brackets; ``eco3``'s FF
+hold is given against the functional 8 ps, 13 ps below its own report's
++25.5 ps.) The route stage took 762 s, ``eco1`` 1,213 s, ``eco2`` 1,044 s
+and ``eco3`` 645 s.
+
+Sign-off of top-14 and top-14-r2, each with ``signoff run ... -j 5
+--record`` beside each other (the figures went to runs/signoff.csv):
+
+.. code-block:: text
+
+   SIGNOFF PASS lmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=4376 wire_length_um=4.3472e+05 power_mw=247.7 period_ns=0.909
+            setup_slack_ns=0.015955 hold_slack_ns=0.012478 timed_endpoints=23986 ...
+   slew/func/SS: 0 pins over; worst g_column[2].u_column_node.south_data[169]_reg/D 0.3127 ns (at most 0.32)
+   ir: drop/VDD 1.159 %, drop/VSS 1.2649 % (at most 2)
+   SIGNOFF PASS lmu_top_r2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: ... power_mw=254.63 period_ns=0.8695 setup_slack_ns=0.015149 hold_slack_ns=0.012478 ...
+            changed_cells_pct=0.29168
+
+The worst setup path at SS is inside the north finalizer's adder tree
+(``drain[72]`` to ``tree_sum[11]``), and the worst hold path at FF is a
+scan path in the result FIFO. The worst slew pin is again a column
+register behind a slice's drain pin, now 7.3 ps under the limit. Flat
+timing (``make flat-sta``) passed all 10 checks: func setup +16.0 ps at SS
+and +148.6 ps at FF, hold +29.4 ps at SS and +5.9 ps at FF, shift setup
++4,060.1 ps and hold +5.9 ps, insertion 415.9 ps and skew 57.0 ps at SS
+(318.1 ps and 265.1 ps of insertion at TT and FF). Scan shift passed through
+the 2 slice and 16 top chains (2,054 to 2,057 flip-flops, 0 or 2 lockup
+latches each).
