@@ -794,9 +794,12 @@ further rounds did not clear; it was stopped. The committed pass:
 
 The 22 hold endpoints are scan paths, which the repair times with
 ``scan_en`` free, so the figures below (``scan_en`` at 0) do not show them.
-After the change to flow/top.mk, ``eco1`` was made again and came out
-byte for byte the same (MD5 c984ecca...); the run then went on from the
-saved ``eco2`` database.
+flow/top.mk is an input of every routed pass, so the change made ``eco1``
+and ``eco2`` due again. ``eco1`` was made again and came out byte for byte
+the same (MD5 c984ecca...). ``eco2`` was stopped part way, its saved
+database from the first build kept, and its content hash written anew by
+hand, so it was not made a second time in this build; a ``make signoff``
+from an empty build folder makes it as committed.
 
 ============================  ========  ========  ============  ============  ========
 figure (ps)                   route     eco1      eco2          eco3          eco
