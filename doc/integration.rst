@@ -240,8 +240,9 @@ offsets and by the difference of their early-to-late spreads.
 ``make handoff-sdc-check`` reads every file alone in OpenSTA with the
 hand-off netlist, Liberty and parasitics, and holds each port's worst setup
 and hold slack to the project's own timing of the same database within
-2.5 ps. The largest difference was 0.41 ps in the slice and 0.81 ps in the
-top (run record "Hand-off SDC files").
+2.5 ps. On revision 1 of the build above, 0 of its 84 checks failed, and
+the largest difference read 0.4 ps in the slice and 0.5 ps in the top (as
+the check prints them, to 0.1 ps).
 
 At the tile, the budgets assume that the activation buffer and the router
 take their clock edge when the block's reference register does. The edge

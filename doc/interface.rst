@@ -261,7 +261,7 @@ Resets
 =====================  =============================================================
 event                  outcome
 =====================  =============================================================
-``rst_n`` low           pipeline, bins, result FIFO, sequencer, credits and
+``rst_n`` low          pipeline, bins, result FIFO, sequencer, credits and
                        saturation flags are emptied. ``act_ready``, ``wgt_ready``
                        and ``res_valid`` are low. The ring runs on unchanged.
                        A weight write accepted fewer than 16 cycles before the
@@ -279,14 +279,14 @@ first cycles after     ``wgt_ready`` rises at the first edge after the reset
                        point returns LENGTH and SCALE to their defaults, and the
                        first dot product then uses the defaults. The weights
                        are kept.
-``ring_rst_n`` low      LENGTH, SCALE and TAKEN return to their defaults and any
+``ring_rst_n`` low     LENGTH, SCALE and TAKEN return to their defaults and any
                        byte in the ring is lost. ``ring_in_ready`` and
                        ``ring_out_valid`` are low. The core runs on with its
                        configuration and keeps its saturation flags. A take in
                        flight at the reset is not counted, and the take of the
                        defaults counts one.
 first cycles after     ``ring_in_ready`` rises 4 ``ring_clk`` cycles after node 0
-``ring_rst_n`` rises    leaves reset, once every node has. The core takes the
+``ring_rst_n`` rises   leaves reset, once every node has. The core takes the
                        defaults at its next boundary between dot products.
 =====================  =============================================================
 

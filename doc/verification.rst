@@ -332,7 +332,7 @@ that chain alone fails, which it does. The hand-written netlists in
 ``tests/cases/scan_shift_small*.v`` were used to write the script.
 
 Implementation checks in ``make signoff``
-----------------------------------------
+-----------------------------------------
 
 ``make signoff`` on 31ad24d, from an empty build folder in a fresh clone
 (runs/release-1.0.rst), ran, beside sign-off, the four-state check and its

@@ -96,3 +96,27 @@ Every other layer, V0 and V4 to V8 and M5 to M9 among them, is held alike
 by every cell and instance of both layouts and is reported as "same cells"
 without an XOR. On a copy of revision 3 with one buffer moved by one site,
 the list named 15 base layers and failed, as it must.
+
+top-r3-4
+--------
+
+``make flat-sta-r3`` on run top-r3-4 (revision 3 on top-14-r2) passed all
+10 checks, with thin setup margins at SS:
+
+=====================  ======================  ======================
+check                  revision 2 (top-14-r2)  revision 3 (top-r3-4)
+=====================  ======================  ======================
+func setup, SS / FF    +0.4 / +128.6 ps        +0.5 / +128.6 ps
+func hold, SS / FF     +26.2 / +5.9 ps         +26.2 / +5.9 ps
+shift setup, SS / FF   +4,060.1 / +4,318.2 ps  +4,060.0 / +4,318.2 ps
+shift hold, SS / FF    +26.2 / +5.9 ps         +26.2 / +5.9 ps
+insertion / skew, SS   415.9 / 57.0 ps         415.9 / 57.0 ps
+=====================  ======================  ======================
+
+Revision 3's worst setup path is the south finalizer's new bit 0
+(``normal_shift[0]`` to ``south_result[0]_reg/D``, +0.5 ps), which runs
+through two spare cells of ``north_1`` 7 to 15 um from their anchors. The
+next is ``scan_in[8]`` into slice 4's chain (+0.7 ps), revision 2's worst
+path, then ``scan_in[9]`` (+10.1 ps). Scan shift passed through all 16
+chains of revision 3's netlist (``make scan-shift-r3``), and the floorplan
+and measure checks passed with 17 of the top's 274 spares used.
