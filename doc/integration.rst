@@ -105,10 +105,9 @@ Pin map
 
 The die of ``lmu_top`` is 482.814 x 272.430 um. Its pins lie on the edges
 below, with x counted from the west edge and y from the south edge. The
-table was written by ``make pin-map`` (``scripts/pin_map.tcl``), run
-afterwards on the final database of top-8 that ``make signoff`` had built
-on 31ad24d, and again on the final database of run top-13 (release 1.1),
-which gave the same table for both levels. Revision 2 keeps every pin.
+table was written by ``make pin-map`` (``scripts/pin_map.tcl``) on the
+final database of top-8, and the final databases of runs top-13 and top-14
+gave the same table. Revisions 2 and 3 keep every pin.
 
 ==================  ======  ====  =====  ======  ========================
 port                dir     bits  edge   layers  span along the edge, um

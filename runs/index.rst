@@ -643,6 +643,51 @@ specification's) and, after the slash, the placed or routed one.
      - not measured
      - revision3-eco.rst, revision3-flat-timing.rst
 
+   * - top-14
+     - lmu_top from the mended RTL of 44dfee8 on slice-13 (rebuilt, same
+       figures); the flavour-swap pass stopped on a slice-driven drain net
+       at 320.97 ps, mended by a third routed pass that reroutes only its
+       own changes (flow of 64f4f08); SIGNOFF PASS (29 checks,
+       ``--record``); flat timing 10 of 10
+     - GDS
+     - +16.0
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 4,376
+     - 30,856
+     - not measured
+     - top-route.rst, core-reset-configuration.rst
+   * - top-14-r2
+     - revision 2 on top-14 at 869.5 ps (90 swaps, 0.29%); SIGNOFF PASS
+       (30 checks, ``--record``); flat timing 10 of 10, setup +0.4 ps
+     - GDS
+     - +15.1 (869.5 ps)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 4,376
+     - 30,856
+     - not measured
+     - revision2-top.rst
+   * - top-r3-4
+     - revision 3 on top-14-r2 (flow of fcab5a9): 17 spares, held nets
+       that a marker names routed too, clean in 3 passes; mask list M1 to
+       M5, V1 to V4; SIGNOFF FAIL (29 passed, ``frozen`` failed on one
+       M4 to M5 via); windows DRC 3 new markers; flat timing 10 of 10
+     - GDS
+     - +0.5 (869.5 ps)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 4,376
+     - 30,856
+     - not measured
+     - revision3-eco.rst
+
 Records of measurements and probes on the databases above, with no run of
 the flow of their own:
 

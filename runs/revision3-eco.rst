@@ -364,3 +364,40 @@ node 0 byte bit 1/D        +1,924.0 / +80.6 ps    +1,897.6 / +53.6 ps
 The south finalizer's ``result[0]`` keeps only +0.5 ps of setup at SS. Its
 spares lie 7 to 15 um from their anchors in ``north_1``, further than the
 north finalizer's in ``skew_2``, and the path now runs through two of them.
+
+The windows DRC (``make drc-windows-r3``, the kit's deck on the windows
+around the change in both tops, 1,790 s) failed:
+
+.. code-block:: text
+
+   new M1.S.6 at (85.40925,151.25425;85.42875,151.26475)
+   new V1.S.4 at (286.938,130.228;286.956,130.25)
+   new V1.S.4 at (279.558,138.598;279.576,138.62)
+   FAIL drc-windows: 3 new markers (M1.S.6 1, V1.S.4 2)
+
+The first lies among node 0's spares in ``ring_1`` and the second among the
+north finalizer's in ``skew_2``. The router and its check on the spliced
+database reported none of them, and top-r3-3 had no new marker. Both rules
+are among those that stock blocks break and that sign-off's deck reports
+without judging (1,798 markers of M1.S.6 and V1.S.4 in its draw of
+revision 3's windows). They are listed in signoff/pending and were not
+mended in this run.
+
+Sign-off of top-r3-4
+--------------------
+
+``signoff run signoff/lmu_top_r3.toml -j 5 --record`` (it wrote revision
+3's rows of runs/signoff.csv):
+
+.. code-block:: text
+
+   FAIL  frozen       16 of 18 items passed, 117 s
+           fail layer/M5: 1 changes: _01386_ (VIA45 gone from 73.068 151.308)
+           fail layer/V4: 1 changes: _01386_ (VIA45 gone from 73.068 151.308)
+   figures: ... power_mw=254.63 period_ns=0.8695 setup_slack_ns=0.000464 hold_slack_ns=0.012478 ...
+   SIGNOFF FAIL lmu_top_r3 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, equivalence with the patched RTL, the bench (15
+of 15), routing and DRC on its draw among them. Setup at SS is +0.5 ps, on
+the south finalizer's new bit 0. The pending row for ``frozen`` was written
+while this run went on, so the run did not read it.
