@@ -86,9 +86,11 @@ revision3-xcheck-bad: $(R3_SOURCES)/patched
 # Revision 2's final top with its fill is the start. The patch takes spare
 # cells by query (flow/revision3_eco.tcl), a scratch session routes only
 # the changed nets with every other wire held (flow/revision3_route.py),
-# the routes are spliced back (flow/revision3_splice.py), and the router's
-# check on the spliced database sends any marker back as a keep-out
-# (flow/revision3_check.tcl, in passes by flow/revision3_route.sh).
+# and a changed net whose wire reaches above M4 keeps it and gains a stub.
+# The routes are spliced back (flow/revision3_splice.py), and the router's
+# check on the spliced database and the kit's deck on the new wires send
+# any marker back as a keep-out (flow/revision3_check.tcl,
+# flow/revision3_kit_keepouts.py, in passes by flow/revision3_route.sh).
 R3_TOP_BUILD ?= build/$(TOP)_r3
 R3_THREADS ?= 8
 R3_TOP_SDC := $(R3_TOP_BUILD)/constraints/$(TOP).func.sdc
@@ -110,7 +112,8 @@ r3_top_inputs_synth := flow/platform.tcl flow/synth.tcl flow/rtl_files.tcl flow/
 r3_top_inputs_probe := $(TOP_COMMON) scripts/revision3_probe.tcl $(R2_TOP_SLICE_LIBS)
 r3_top_inputs_eco := flow/platform.tcl flow/common.tcl flow/revision3_eco.tcl
 r3_top_inputs_route := flow/common.tcl flow/revision3_route.sh flow/revision3_route.py flow/revision3_keepouts.py flow/revision3_splice.py \
-	flow/revision3_check.tcl
+	flow/revision3_check.tcl flow/revision3_kit_keepouts.py flow/stream.py scripts/drc_windows.py $(R2_SLICE_BUILD)/final.gds \
+	$(R2_TOP_BUILD)/final.gds
 r3_top_inputs_final := $(TOP_COMMON) flow/routing.tcl flow/revision3_final.tcl $(R2_TOP_SLICE_LIB)
 r3_top_inputs_gds := flow/platform.tcl flow/stream.py $(R2_SLICE_BUILD)/final.gds
 
@@ -162,10 +165,12 @@ $(R3_TOP_BUILD)/reports/revision3_probe_revision2.txt: $(R3_TOP_BUILD)/revision2
 $(R3_TOP_BUILD)/edit.odb: $(R3_TOP_BUILD)/reports/revision3_probe_revision2.txt $(R3_TOP_BUILD)/hash/eco.sha
 	$(call r3_top_openroad,eco,flow/revision3_eco.tcl)
 
-# Route, splice and the router's check on the spliced database, in passes
-# until no marker is left on a changed net (flow/revision3_route.sh)
-$(R3_TOP_BUILD)/eco.odb: $(R3_TOP_BUILD)/edit.odb $(R3_TOP_BUILD)/hash/route.sha
-	$(call r3_top_run,route,ROUTE_LEFS="$(R3_ROUTE_LEFS)" OPENROAD=$(OPENROAD) flow/revision3_route.sh)
+# Route, splice, the router's check on the spliced database and the kit
+# deck on the new wires, in passes until neither finds a marker of a new
+# wire (flow/revision3_route.sh)
+$(R3_TOP_BUILD)/eco.odb: $(R3_TOP_BUILD)/edit.odb $(R2_TOP_BUILD)/final.gds $(R3_TOP_BUILD)/hash/route.sha
+	$(call r3_top_run,route,ROUTE_LEFS="$(R3_ROUTE_LEFS)" OPENROAD=$(OPENROAD) KLAYOUT=$(KLAYOUT) \
+	  STREAM_GDS="$(KIT_GDS) $(R2_SLICE_BUILD)/final.gds" BEFORE_GDS=$(R2_TOP_BUILD)/final.gds flow/revision3_route.sh)
 
 # Final database and views; fails on a router marker or an antenna
 $(R3_TOP_BUILD)/final.odb: $(R3_TOP_BUILD)/eco.odb $(R3_TOP_BUILD)/hash/final.sha

@@ -25,6 +25,23 @@ set channel [open $routed_nets]
 set changed [lsort -unique [lsearch -all -inline -not [split [read $channel] "\n"] {}]]
 close $channel
 
+# A kept net keeps revision 2's wire and pins: only its stub and new pins
+# are boxed. Lines "NET INSTANCE PIN ...", split on spaces, since the names
+# keep the netlist's escapes.
+set kept_pins [dict create]
+set channel [open $build_dir/kept_nets.txt]
+foreach line [split [read $channel] "\n"] {
+  set fields [split [string trim $line] " "]
+  if {[llength $fields] >= 3} {
+    set pins {}
+    foreach {inst pin} [lrange $fields 1 end] {
+      lappend pins "$inst/$pin"
+    }
+    dict set kept_pins [lindex $fields 0] $pins
+  }
+}
+close $channel
+
 # Boxes around the changed nets' wires and pins, 2 um wider on each side so
 # that the check's tile edges fall clear of them, merged where they overlap
 set channel [open $report_dir/revision3_wire_boxes.txt]
@@ -46,6 +63,10 @@ foreach name $changed {
     lappend rects $wire_box($name)
   }
   foreach iterm [$net getITerms] {
+    if {[dict exists $kept_pins $name] &&
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni [dict get $kept_pins $name]} {
+      continue
+    }
     set box [$iterm getBBox]
     lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

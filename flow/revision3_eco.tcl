@@ -2,7 +2,10 @@
 # spare cells only. No cell moves, changes master or is added or removed.
 # The spares that the patch uses are found by region, kind and distance,
 # their inputs leave the tie net, and every net whose pins change loses its
-# wire. The router then takes only those nets (flow/revision3_route.py).
+# wire, except a net that only gains pins and whose wire reaches above M4:
+# that net keeps its wire, since the masks above M4 stay revision 2's, and
+# the router joins its new pins to it with a stub on M2 to M4. The router
+# then takes only those nets (flow/revision3_route.py).
 
 source flow/common.tcl
 
@@ -250,12 +253,53 @@ foreach inst [[block] getInsts] {
 
 set used {}
 set changed_nets {}
+# Pins that a net gains, as {instance pin} pairs, and the nets that lose one
+set gained [dict create]
+set lost {}
 
 proc mark_changed {net} {
   global changed_nets
   if {$net ni $changed_nets} {
     lappend changed_nets $net
   }
+}
+
+proc mark_gained {net iterm} {
+  global gained
+  mark_changed $net
+  dict lappend gained $net [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
+proc mark_lost {net} {
+  global lost
+  mark_changed $net
+  if {$net ni $lost} {
+    lappend lost $net
+  }
+}
+
+# Routing layers of a net's wire
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend layers [[[$decoder getVia] getTopLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_PATH} {
+      lappend layers [[$decoder getLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
 }
 
 # An XNOR2 with B left on the tie net serves as an inverter, counted 5 um
@@ -344,7 +388,7 @@ foreach region {north south ring} {
     }
     $spare setDoNotTouch 0
     $tie_net setDoNotTouch 0
-    mark_changed $tie_net
+    mark_lost $tie_net
 
     foreach {pin signal} $pins {
       if {$signal eq "tie"} {
@@ -358,7 +402,7 @@ foreach region {north south ring} {
       set iterm [$spare findITerm $pin]
       $iterm disconnect
       $iterm connect $net
-      mark_changed $net
+      mark_gained $net $iterm
     }
     set net_name revision3_[string range $output 4 end]
     set net [odb::dbNet_create [block] $net_name]
@@ -380,16 +424,29 @@ foreach region {north south ring} {
   # The registers' D pins move to the patch's outputs
   foreach {register output} $sinks {
     set iterm [[inst_named $register] findITerm D]
-    mark_changed [$iterm getNet]
+    mark_lost [$iterm getNet]
     $iterm disconnect
     $iterm connect [dict get $nets [string range $output 4 end]]
     note "$region $register/D now on [[$iterm getNet] getName]"
   }
 }
 
-# Wires of the changed nets
+# Wires of the changed nets. A net whose wire reaches above M4 keeps it
+# when it only gains pins; if it also loses one, its wire would have to
+# change above M4, and the stage stops.
 set removed 0
+set kept {}
 foreach net $changed_nets {
+  set above [lmap layer [wire_layers $net] {expr {$layer in {M1 M2 M3 M4} ? [continue] : $layer}}]
+  if {[llength $above]} {
+    if {$net in $lost || ![dict exists $gained $net]} {
+      error "revision3: [$net getName] loses a pin and its wire reaches [join $above {, }]"
+    }
+    lappend kept $net
+    note "[$net getName] keeps its wire, which reaches [join $above {, }]; its new pins\
+      [join [lmap pin [dict get $gained $net] {join $pin /}] {, }] are joined by a stub"
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -397,13 +454,20 @@ foreach net $changed_nets {
   }
   $net clearGuides
 }
-note "[llength $used] spare cells used, [llength $changed_nets] nets changed, $removed wires removed"
+note "[llength $used] spare cells used, [llength $changed_nets] nets changed, $removed wires removed,\
+  [llength $kept] kept"
 
 set channel [open $report_dir/revision3_patch.txt w]
 puts $channel [join $report "\n"]
 close $channel
 set channel [open $build_dir/changed_nets.txt w]
 puts $channel [join [lsort [lmap net $changed_nets {$net getName}]] "\n"]
+close $channel
+# Kept nets: "NET INSTANCE PIN ...", the pins that the stub joins
+set channel [open $build_dir/kept_nets.txt w]
+foreach net $kept {
+  puts $channel [join [concat [list [$net getName]] {*}[dict get $gained $net]]]
+}
 close $channel
 
 write_db $build_dir/edit.odb

@@ -43,10 +43,12 @@ for source_line, (x1, y1, x2, y2, layer) in zip(sources, boxes):
     ours = [name for name in names if name in changed]
     if not ours:
         sys.exit(f"revision3_keepouts: a marker on {layer} names no routed net: {source_line.strip()}")
-    # Supplies and clock tree nets are never freed: such a marker becomes a
+    # Supplies, clock tree nets and a kept net's old wire
+    # (flow/revision3_route.py) are never freed: such a marker becomes a
     # keep-out
     held = [name for name in names
-            if name not in changed and name not in ("VDD", "VSS") and not name.startswith("clknet_")]
+            if name not in changed and name not in ("VDD", "VSS") and not name.startswith("clknet_")
+            and not name.startswith("revision3_held_")]
     if held:
         for name in held:
             if name not in freed:

@@ -6,9 +6,15 @@
 # not spliced. For a marker of either kind on a changed net, a held net
 # that it names is routed too in the next pass (its wire may move, on M2 to
 # M4 only), and a marker against a supply, a clock tree net or another
-# routed net becomes a keep-out. Stops at the first clean pass; fails after
-# ROUTE_PASSES passes (8) with markers left.
-# Environment: BUILD_DIR, THREADS, ROUTE_LEFS, OPENROAD; ROUTE_PASSES.
+# routed net becomes a keep-out. Once the router's check is clean, the
+# kit's deck runs on the new wires' windows against revision 2
+# (scripts/drc_windows.py), since the router does not know all of its
+# rules; each new marker becomes a keep-out (flow/revision3_kit_keepouts.py)
+# and the pass is routed again. Stops at the first pass that both checks
+# pass; fails after ROUTE_PASSES passes (8) with markers left.
+# Environment: BUILD_DIR, THREADS, ROUTE_LEFS, OPENROAD, DESIGN, KLAYOUT,
+# STREAM_GDS (the cells' and the slice's GDS), BEFORE_GDS (revision 2's
+# final GDS); ROUTE_PASSES.
 set -euo pipefail
 
 passes=${ROUTE_PASSES:-8}
@@ -19,7 +25,34 @@ export ROUTE_KEEPOUTS=$BUILD_DIR/route_keepouts.txt
 : > "$ROUTE_KEEPOUTS"
 export ROUTE_NETS=$BUILD_DIR/route_nets.txt
 cp "$BUILD_DIR/changed_nets.txt" "$ROUTE_NETS"
-rm -f "$reports"/revision3_check_pass*.txt "$BUILD_DIR/eco.odb"
+rm -rf "$BUILD_DIR/kit_check"
+rm -f "$reports"/revision3_kit_check.txt "$logs"/kit_*_pass*.log
+rm -f "$reports"/revision3_check_pass*.txt "$reports"/revision3_route_drc_pass*.rpt "$logs"/route_pass*.log \
+  "$logs"/splice_pass*.log "$logs"/check_pass*.log "$BUILD_DIR/eco.odb"
+
+# The kit deck on the spliced database's new wires: 0 when no marker is
+# new, 2 when the new markers became keep-outs, and the script stops on
+# anything else
+kit_check() {
+  local pass=$1
+  local out=$BUILD_DIR/kit_check/pass$pass
+  mkdir -p "$out"
+  $KLAYOUT -zz -rd top="$DESIGN" -rd def_file="$BUILD_DIR/eco.def" -rd lefs="$ROUTE_LEFS" -rd gds="$STREAM_GDS" \
+    -rd empty="fakeram_.*" -rd out="$out/eco.gds" -r flow/stream.py > "$logs/kit_stream_pass$pass.log" 2>&1 \
+    || { tail -20 "$logs/kit_stream_pass$pass.log"; exit 1; }
+  local status=0
+  $KLAYOUT -zz -r scripts/drc_windows.py -rd before="$BEFORE_GDS" -rd after="$out/eco.gds" \
+    -rd windows="$reports/revision3_kit_windows.txt" -rd top="$DESIGN" -rd threads="$THREADS" -rd klayout="$KLAYOUT" \
+    -rd out="$out" > "$logs/kit_check_pass$pass.log" 2>&1 || status=$?
+  grep -E '^(windows|time|new |PASS|FAIL)' "$out/drc_windows.txt" | sed 's/^/revision3_route: kit deck: /' || true
+  if [ "$status" = 0 ]; then
+    grep -q '^PASS drc-windows:' "$out/drc_windows.txt" || { echo "revision3_route: the kit check passed without a verdict"; exit 1; }
+    cp "$out/drc_windows.txt" "$reports/revision3_kit_check.txt"
+    return 0
+  fi
+  python3 flow/revision3_kit_keepouts.py "$out/drc_windows.txt" "$BUILD_DIR/edit.def" >> "$ROUTE_KEEPOUTS" || exit 1
+  return 2
+}
 
 for pass in $(seq 1 "$passes"); do
   echo "revision3_route: pass $pass"
@@ -44,9 +77,16 @@ for pass in $(seq 1 "$passes"); do
     || status=$?
   grep -E '^revision3_check: ' "$logs/check_pass$pass.log" || true
   case $status in
-    0) echo "revision3_route: pass $pass clean"
+    0) echo "revision3_route: pass $pass: the router's check is clean"
        cp "$reports/revision3_check_pass$pass.txt" "$reports/revision3_check.txt"
-       exit 0 ;;
+       kit=0
+       kit_check "$pass" || kit=$?
+       if [ "$kit" = 0 ]; then
+         echo "revision3_route: pass $pass clean"
+         exit 0
+       fi
+       echo "revision3_route: pass $pass: the kit deck found new markers, which are keep-outs in the next pass"
+       rm -f "$BUILD_DIR/eco.odb" ;;
     2) rm -f "$BUILD_DIR/eco.odb" ;;
     *) tail -20 "$logs/check_pass$pass.log"; exit 1 ;;
   esac
