@@ -29,8 +29,8 @@ step() {
 # Slice, then the top on the slice's views. The slice's revision 2, the
 # slice's sign-offs and revision 3's function checks run beside the top's
 # flow. Then each revision of the top is built in turn and signed off in
-# the background while the next one builds, and the own scripts run beside
-# the sign-offs (three top sign-offs of five threads each, and the scripts).
+# the background while the next one builds (three top sign-offs of five
+# threads each).
 step slice_flow make slice
 (
   step slice_r2_flow make slice-r2
@@ -49,34 +49,40 @@ step top_signoff signoff run signoff/lmu_top.toml -j 5 &
 step top_r2_flow make top-r2
 step top_r2_signoff signoff run signoff/lmu_top_r2.toml -j 5 &
 step top_r3_flow make top-r3 top-r3-synth top-r3-picture
+
+# Every level is built now, so nothing below builds a stage again. The own
+# scripts run in three lanes beside the sign-offs, each script with its
+# bad-input run, which passes when the script rejects the bad input. Flat
+# timing, which holds the whole unit in memory, runs in the first lane only.
 step top_r3_signoff signoff run signoff/lmu_top_r3.toml -j 5 &
-
-# Own scripts, each with its bad-input run, which passes when the script
-# rejects the bad input
-step xcheck make xcheck
-step xcheck_bad make xcheck-bad
-step scan_shift make scan-shift
-step scan_shift_bad make scan-shift-bad
-step floorplan make floorplan-check
-step floorplan_bad make floorplan-check-bad
-step measure make measure
-step measure_bad make measure-bad
-step flat_timing make flat-sta
-step flat_timing_bad make flat-sta-self-test
-step flat_timing_r2 make flat-sta-r2
-
-# Revision 3's top
-step flat_timing_r3 make flat-sta-r3
-step scan_shift_r3 make scan-shift-r3
-step floorplan_r3 make floorplan-check-r3
-step measure_r3 make measure-r3
-step mask_list_r3 make mask-list-r3
-step mask_list_bad make mask-list-bad
-step drc_windows_r3 make drc-windows-r3
-step drc_windows_bad make drc-windows-bad
-step handoff make handoff
-step handoff_sdc make handoff-sdc-check
-step handoff_sdc_bad make handoff-sdc-check-bad
+(
+  step xcheck make xcheck
+  step xcheck_bad make xcheck-bad
+  step scan_shift make scan-shift
+  step scan_shift_bad make scan-shift-bad
+  step floorplan make floorplan-check
+  step floorplan_bad make floorplan-check-bad
+  step measure make measure
+  step measure_bad make measure-bad
+  step flat_timing make flat-sta
+  step flat_timing_bad make flat-sta-self-test
+  step flat_timing_r2 make flat-sta-r2
+  step flat_timing_r3 make flat-sta-r3
+) &
+(
+  step scan_shift_r3 make scan-shift-r3
+  step floorplan_r3 make floorplan-check-r3
+  step measure_r3 make measure-r3
+  step mask_list_r3 make mask-list-r3
+  step mask_list_bad make mask-list-bad
+  step drc_windows_r3 make drc-windows-r3
+  step drc_windows_bad make drc-windows-bad
+) &
+(
+  step handoff make handoff
+  step handoff_sdc make handoff-sdc-check
+  step handoff_sdc_bad make handoff-sdc-check-bad
+) &
 wait
 
 for name in slice_flow slice_r2_flow slice_signoff slice_r2_signoff top_flow top_signoff top_r2_flow top_r2_signoff \
