@@ -449,3 +449,45 @@ and run top-r3-3 and its ``--record`` sign-off cover them (run record
        failed ``levels`` and left the slices out of its power, and its rows
        were not kept. ``make signoff`` signs off the slices before the
        tops.
+
+Findings from the layout of the mended RTL
+------------------------------------------
+
+Revision 3's change made again on the layout of the mended RTL (run
+top-r3-4) found two cases that the earlier layout did not show. Run
+top-r3-6 and its sign-off cover both (run record "Revision 3 top:
+metal-only functional change", section "top-r3-6").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A tapped net of the change had been routed through M5 in revision
+       2 (``_01386_``, one M4 to M5 jog with two VIA45). Removing each
+       changed net's whole wire and routing it again on M2 to M4 removed
+       one of those vias, and sign-off's frozen check, which holds V4 and
+       every layer above it, failed.
+     - high
+     - A changed net that only gains pins and whose wire reaches above M4
+       keeps its wire, and the router joins the new pins to its nearest
+       M2 to M4 segment with a stub. A net that would also lose a pin
+       stops the ECO stage.
+     - ``lmu_top_r3`` sign-off, ``frozen`` 18 of 18 on top-r3-6; the mask
+       list reads M1 to M4 and V1 to V3.
+   * - L2
+     - The router's rules hold no corner spacing of M1 (M1.S.6) and no
+       spacing of V1 by its M2 end cap (V1.S.4). The new wires of
+       top-r3-4 broke them three times beside the spares, and neither the
+       router nor its check saw it.
+     - low (sign-off's deck does not judge either rule)
+     - Each routing pass whose router check is clean runs the kit's deck
+       on the new wires' windows against revision 2, and every new marker
+       becomes a keep-out of the next pass.
+     - Run top-r3-6: two new markers in pass 4, none in pass 5; ``make
+       drc-windows-r3`` on the change's full windows.

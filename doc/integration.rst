@@ -5,12 +5,12 @@ The LMU is delivered as one hard block, ``lmu_top``, with its eight slices
 already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
 "LMU interface". Every figure here comes from the build of all three
-revisions on the RTL of 44dfee8 (runs top-14, top-14-r2 and top-r3-4, on
-slice-13). In that build both levels of revisions 1 and 2 pass sign-off,
-and revision 3's top fails one check (its frozen M5 and V4). No ``make
-signoff`` run from an empty build folder has passed yet on this RTL, so the
-block is not signed off and the last release, 1.1, predates it. The figures
-that rest on estimates are marked so.
+revisions on the RTL of 44dfee8 (runs top-14, top-14-r2 and top-r3-6, on
+slice-13). In that build every level of the three revisions passes
+sign-off. No ``make signoff`` run from an empty build folder has been made
+on this RTL, so the block is not signed off as a release, and the last
+release, 1.1, predates it. The figures that rest on estimates are marked
+so.
 
 Clocks and resets
 -----------------
@@ -79,7 +79,7 @@ Nothing changes at the pins in revision 3. The outline, pin map, power grid,
 clock trees and every view of the slice (GDS, LEF, Liberty, netlist, SPEF and
 SDC) are revision 2's. Only the top changes, in metal and vias, so the top's
 GDS, netlist, parasitics and constraints are revision 3's own. Its GDS
-differs from revision 2's on M1 to M5 and V1 to V4 and on no base layer
+differs from revision 2's on M1 to M4 and V1 to V3 and on no base layer
 (``mask_list.txt`` in its hand-off folder).
 
 Port timing

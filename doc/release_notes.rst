@@ -21,13 +21,13 @@ reads 3 (doc/spec.rst, "Revisions"). The RTL, model and testbench changes
 of revision 3 are patches under ``eco/revision3/``, applied to copies in the
 build folder.
 
-It has no commit yet. On the build of runs top-14, top-14-r2 and top-r3-4
-(flow of fcab5a9), both levels of revisions 1 and 2 pass sign-off with
-``--record``, and revision 3's top fails its frozen check on one M4 to M5
-via that its ECO removed (signoff/pending). The release needs that mended
-and one ``make signoff`` run from an empty build folder that passes. The
-last such run, on commit f042647 with the RTL before the mend, failed two
-of its 38 steps (runs/release-1.2.rst).
+It has no commit yet. On the build of runs top-14, top-14-r2 (flow of
+fcab5a9) and top-r3-6 (flow of 4b2fa38), every level of the three
+revisions passes sign-off, the three tops with ``--record``, and the
+project's own checks of revision 3 pass, its windows DRC among them. The
+release needs one ``make signoff`` run from an empty build folder that
+passes. The last such run, on commit f042647 with the RTL before the mend,
+failed two of its 38 steps (runs/release-1.2.rst).
 
 Release 1.1
 -----------

@@ -687,6 +687,37 @@ specification's) and, after the slash, the placed or routed one.
      - 30,856
      - not measured
      - revision3-eco.rst
+   * - top-r3-5
+     - as top-r3-6, but the route script was edited while the run went on;
+       ``signoff run --only frozen,slack``: frozen items all passed, slack
+       30 of 30; not kept
+     - GDS
+     - +1.9 (869.5 ps)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 4,376
+     - 30,856
+     - not measured
+     - revision3-eco.rst
+   * - top-r3-6
+     - revision 3 on top-14-r2 (flow of 4b2fa38): the tapped net that
+       reached M5 keeps its wire and gains a stub, and the kit's deck
+       checks the new wires in each pass (2 new markers in pass 4, made
+       keep-outs; clean in pass 5); mask list M1 to M4, V1 to V3; SIGNOFF
+       PASS (30 checks, ``--record``); windows DRC no new marker; flat
+       timing 10 of 10
+     - GDS
+     - +1.9 (869.5 ps)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 4,376
+     - 30,856
+     - not measured
+     - revision3-eco.rst
 
 Records of measurements and probes on the databases above, with no run of
 the flow of their own:

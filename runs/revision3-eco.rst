@@ -345,7 +345,7 @@ in revision 2's route, and the ECO removes the whole wire of each net whose
 pins change and routes it again on M2 to M4. Sign-off's frozen check, which
 holds V4 and every layer above it, fails on that via (section "Sign-off of
 top-r3-4"). A route that keeps a tapped net's shapes above M4 would mend it;
-it was not made in this run.
+it was not made in this run (section "top-r3-6" has it).
 
 Timing of the changed endpoints by ``scripts/revision3_probe.tcl`` at
 869.5 ps, before (revision 2) and after:
@@ -380,8 +380,8 @@ north finalizer's in ``skew_2``. The router and its check on the spliced
 database reported none of them, and top-r3-3 had no new marker. Both rules
 are among those that stock blocks break and that sign-off's deck reports
 without judging (1,798 markers of M1.S.6 and V1.S.4 in its draw of
-revision 3's windows). They are listed in signoff/pending and were not
-mended in this run.
+revision 3's windows). They were listed in signoff/pending and were not
+mended in this run (section "top-r3-6" has the mend).
 
 Sign-off of top-r3-4
 --------------------
@@ -401,3 +401,147 @@ Every other check passed, equivalence with the patched RTL, the bench (15
 of 15), routing and DRC on its draw among them. Setup at SS is +0.5 ps, on
 the south finalizer's new bit 0. The pending row for ``frozen`` was written
 while this run went on, so the run did not read it.
+
+top-r3-6: a tapped net keeps its wire above M4
+-----------------------------------------------
+
+The flow of 4b2fa38 changes two things in revision 3's routing, and run
+top-r3-6 is ``make top-r3 top-r3-synth top-r3-picture`` with it on
+top-14-r2, from the same revision 2 database as top-r3-4.
+
+- A changed net that only gains pins and whose revision 2 wire reaches
+  above M4 keeps that wire (``flow/revision3_eco.tcl`` writes it to
+  ``kept_nets.txt``). In the scratch session its old wire and old pins go
+  to a held net of their own, and its M2 to M4 segment nearest to the new
+  pins becomes a block pin of the net, so that the router routes only a
+  stub from the new pins to that segment; the splice writes revision 2's
+  wire entries and then the stub's as the net's wire. A net that would
+  also lose a pin stops the ECO stage, since its wire above M4 would then
+  have to change. The router leaves a routed net's wire alone: a trial
+  that only kept the wire and listed the net for routing left its new pin
+  unconnected.
+- Once the router's own check of the spliced database is clean, the kit's
+  deck runs on the new wires' windows against revision 2
+  (``scripts/drc_windows.py``; the windows are each routed shape, a kept
+  net's stub only, 0.3 um wider on each side and cut into rectangles that
+  do not overlap). Each new marker becomes a keep-out of the next pass,
+  on V1 for a rule of M1 or V1, since the route draws M1 only as a via's
+  enclosure. The router does not know these rules, so its own check
+  cannot see them.
+
+Only ``_01386_`` (node 0's ``register_address[2]`` QN, which gains the B
+pin of ``spare_ring_1_nor2_2``) is kept:
+
+.. code-block:: text
+
+   revision3: _01386_ keeps its wire, which reaches M5; its new pins spare_ring_1_nor2_2/B are joined by a stub
+   revision3: 17 spare cells used, 36 nets changed, 18 wires removed, 1 kept
+   revision3_route: kept net _01386_: old wire held as revision3_held_0, the stub joins its M2 segment
+                    (83808, 151416) - (84330, 151434) to spare_ring_1_nor2_2/B
+   revision3_splice: _01386_: 195 entries, 168 of them revision 2's and 27 of the stub
+
+The route took five passes and 878 s:
+
+.. code-block:: text
+
+   pass 1: the router left 1 marker (Short with clknet_leaf_30_u_north_finalizer.gated_clk on M2): a keep-out
+   pass 2: the router left 1 marker (Short with _08030_ on M2): _08030_ is routed in the next pass
+   pass 3: 35 wires copied of 37 changed nets; markers on changed nets 2 (corner spacing on M2):
+           _08038_ and net10322 are routed in the next pass
+   pass 4: the router's check is clean; kit deck on 155 windows, 173.8 um2, 89 s:
+             new M1.S.6 at (85.40925,151.25425;85.42875,151.26475)
+             new V1.S.4 at (279.558,138.598;279.576,138.62)
+           both become keep-outs on V1
+   pass 5: 37 wires copied of 39 changed nets; the router's check is clean;
+           kit deck on 156 windows, 173.8 um2, 103 s: PASS drc-windows: no new marker in the windows
+
+The two markers of pass 4 are the first two of top-r3-4's three; the third
+(V1.S.4 at 286.938, 130.228) did not come back in this route. The final
+stage found no router marker and no antenna violation. ``make
+mask-list-r3`` reads M1 to M4 and V1 to V3 again, with V4 and M5 held by
+every cell ("same cells"):
+
+.. code-block:: text
+
+   differing layers: 19/0 M1 drawing, 20/0 M2 drawing, 21/0 V1 drawing, 25/0 V2 drawing, 30/0 M3 drawing,
+                     35/0 V3 drawing, 40/0 M4 drawing
+   PASS mask-list: no base layer differs
+
+Run top-r3-5 was the same flow, except that the route script was edited
+while the run went on; its passes gave the same markers and keep-outs, but
+it was not kept, and top-r3-6 made everything again. On top-r3-5,
+``signoff run signoff/lmu_top_r3.toml --only frozen,slack`` passed every
+frozen item and failed only on the pending row for M5 and V4, which no
+item failed any more (``nothing fails under the pending row ...: remove the
+row``); the row was removed, and slack passed 30 of 30 at +1.9 ps.
+
+Timing of the changed endpoints by ``scripts/revision3_probe.tcl`` at
+869.5 ps, before (revision 2) and after:
+
+=========================  =====================  =====================
+endpoint                   revision 2, SS / FF    revision 3, SS / FF
+=========================  =====================  =====================
+north ``result[0]``/D      +106.9 / +50.6 ps      +68.2 / +41.8 ps
+north ``result[7]``/D      +128.7 / +30.2 ps      +686.0 / +37.0 ps
+south ``result[0]``/D      +78.1 / +43.2 ps       +1.9 / +46.9 ps
+south ``result[7]``/D      +84.2 / +46.0 ps       +611.1 / +47.5 ps
+node 0 byte bit 0/D        +1,936.6 / +77.8 ps    +1,903.7 / +49.2 ps
+node 0 byte bit 1/D        +1,924.0 / +80.6 ps    +1,897.3 / +53.8 ps
+=========================  =====================  =====================
+
+The south finalizer's ``result[0]`` keeps +1.9 ps of setup at SS, through
+two spares of ``north_1`` that lie 7 to 15 um from their anchors, as in
+top-r3-4. The pictures ``runs/pictures/lmu_top_r3_routed.png``,
+``lmu_top_r3_output_stages.png`` and ``lmu_top_r3_node0.png`` are from this
+run; the last shows node 0's spares with the kept net, revision 2's wire
+from x = 70 um and the stub at its east end.
+
+.. image:: pictures/lmu_top_r3_node0.png
+
+The project's own checks of top-r3-6, each by its make target on the main
+build folder:
+
+- ``make drc-windows-r3``, the kit's deck on the change's windows of both
+  tops (the router check's boxes, 2 windows; node 0's is smaller than
+  top-r3-4's, since a kept net's old pins are not boxed), 1,424 s:
+  27,398 markers before and after, ``PASS drc-windows: no new marker in
+  the windows``. ``make drc-windows-bad`` found its planted M2 rectangle
+  (``FAIL drc-windows: 1 new marker (M2.S.1 1)``, then ``PASS
+  drc-windows-bad``).
+- ``make mask-list-r3``: M1 to M4 and V1 to V3 differ, no base layer (127
+  s); ``make mask-list-bad`` found its moved cell on the base layers.
+- ``make flat-sta-r3``: 10 of 10 checks; func setup at SS +0.7 ps, on
+  ``scan_in[8]`` into slice 4's chain (the south finalizer's bit 0 reads
+  +1.9 ps there too), hold +5.9 ps at FF, insertion 415.9 ps, skew
+  57.0 ps.
+- ``make scan-shift-r3``: 16 of 16 chains, 4,242 shift cycles.
+- ``make floorplan-check-r3`` 0 of 8 and ``make measure-r3`` 0 of 18 checks
+  failed; 17 spares used, 257 left.
+- ``make handoff-r3`` wrote revision 3's 20 views, and ``make
+  handoff-sdc-check-r3`` failed 0 of 84 checks.
+
+Sign-off of top-r3-6
+--------------------
+
+``signoff run signoff/lmu_top_r3.toml -j 5 --record``, from 18:57 to 20:00
+UTC on 2026-12-25 (it wrote revision 3's rows of runs/signoff.csv again:
+the setup slack and the wire length moved):
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed, 122 s
+   PASS  slack        30 of 30 items passed, 303 s
+   PASS  power        4 of 4 items passed, 627 s
+   PASS  lvs          7 of 7 items passed, 632 s
+   PASS  bench        15 of 15 items passed, 645 s
+   PASS  equiv        6 of 6 items passed, 662 s
+   PASS  routing      6 of 6 items passed, 876 s
+   PASS  ir           2 of 2 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 3261 s
+           note: the deck ran on 275 of the die's 1372 windows; --seed draws others
+   figures: ... wire_length_um=4.3487e+05 power_mw=254.63 period_ns=0.8695 setup_slack_ns=0.001894 hold_slack_ns=0.012478 ...
+   SIGNOFF PASS lmu_top_r3: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup at SS is +1.9 ps, on the south finalizer's new bit 0, and hold at FF
++12.5 ps. Static IR drop is 1.19% on VDD and 1.30% on VSS against the
+top's 2%, and power 254.63 mW with the slices counted, as in top-r3-4.

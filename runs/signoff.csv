@@ -72,7 +72,7 @@ lmu_top_r3,hold_slack_ns,0.012478
 lmu_top_r3,max_delays_ns,15.8695
 lmu_top_r3,period_ns,0.8695
 lmu_top_r3,power_mw,254.632
-lmu_top_r3,setup_slack_ns,0.000464
+lmu_top_r3,setup_slack_ns,0.001894
 lmu_top_r3,synth_cells,22206
 lmu_top_r3,timed_endpoints,23986
-lmu_top_r3,wire_length_um,434868
+lmu_top_r3,wire_length_um,434865

@@ -25,15 +25,14 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 ## Status
 
 **Every level of the three revisions was laid out again from the mended
-RTL. Revisions 1 and 2 pass sign-off at both levels. Revision 3's top does
-not: its ECO removed one M4 to M5 via, which its frozen check rejects, and
-the kit's deck finds 3 new markers around the change (both in
-signoff/pending). The design is not yet signed off in the
-requirements' sense, which asks for one passing `make signoff` run from an
-empty build folder: the last such run, on commit f042647 with the RTL
-before the mend, passed 34 of its 38 steps and failed the windows DRC and
-its bad input (a fault of `scripts/drc_windows.py`, since mended), with the
-hand-off SDC check and its bad input left without a verdict.**
+RTL, and each level of each revision passes sign-off (SIGNOFF PASS). The
+design is not yet signed off in the requirements' sense, which asks for one
+passing `make signoff` run from an empty build folder: the last such run,
+on commit f042647 with the RTL before the mend, passed 34 of its 38 steps
+and failed the windows DRC and its bad input (a fault of
+`scripts/drc_windows.py`, since mended), with the hand-off SDC check and
+its bad input left without a verdict. No such run has been made on the
+mended RTL.**
 
 After a core reset, `act_ready` used to rise on the first configuration
 word that node 0 offered, even when a LENGTH or SCALE write made during the
@@ -42,10 +41,11 @@ framed with the old values (runs/core-reset-configuration.rst). The RTL
 mended at 44dfee8 keeps `act_ready` low until node 0 is no longer busy. The
 mend touches only the top, so the slice was rebuilt unchanged, and the top
 of every revision was laid out again: run top-14 (revision 1), top-14-r2
-(revision 2, the timing ECO on top-14) and top-r3-4 (revision 3, the
-metal-only change on top-14-r2 with the same scripts). The figures below
-come from that build in the main build folder, made from an empty folder
-on commits 44dfee8 to fcab5a9 with the flow of fcab5a9, each step run by
+(revision 2, the timing ECO on top-14) and top-r3-6 (revision 3, the
+metal-only change on top-14-r2). The figures below come from that build in
+the main build folder, made from an empty folder on commits 44dfee8 to
+fcab5a9 with the flow of fcab5a9 for the slice and the tops of revisions 1
+and 2, and with the flow of 4b2fa38 for revision 3's top. Each step ran by
 its own make target or `signoff run` (`--record` for the three tops,
 whose figures moved).
 
@@ -55,33 +55,35 @@ whose figures moved).
 | `lmu_slice_r2` | `signoff run signoff/lmu_slice_r2.toml` | **SIGNOFF PASS** (30 checks, record passing): setup +20.1 ps, hold +10.4 ps (between lane registers), 142 changes (0.46%) |
 | `lmu_top` (top-14) | `signoff run signoff/lmu_top.toml --record` | **SIGNOFF PASS** (29 checks): setup +16.0 ps SS, hold +12.5 ps FF, 247.7 mW, IR 1.16% / 1.26% |
 | `lmu_top_r2` (top-14-r2) | `signoff run signoff/lmu_top_r2.toml --record` | **SIGNOFF PASS** (30 checks): setup +15.1 ps, hold +12.5 ps, 90 resized (0.29%), 254.6 mW |
-| `lmu_top_r3` (top-r3-4) | `signoff run signoff/lmu_top_r3.toml --record` | **SIGNOFF FAIL** (29 passed, `frozen` failed on one removed M4 to M5 via; signoff/pending): setup +0.5 ps SS, hold +12.5 ps FF, 254.6 mW, IR 1.19% / 1.30% |
-| both levels linked | `make flat-sta`, `flat-sta-r2`, `flat-sta-r3` | 10 of 10 checks for each revision: func setup at SS +16.0 ps (r1), +0.4 ps (r2, `scan_in[8]` into slice 4's chain) and +0.5 ps (r3, the south finalizer's new bit 0), hold +5.9 ps FF, insertion 415.9 ps, skew 57.0 ps |
-| own scripts | scan shift, floorplan and measure (each with its bad input), mask list, hand-off | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass on all levels; revision 3 uses 17 of the top's 274 spares and changes M1 to M5 and V1 to V4 only, no base layer; the mask list's bad input rejected; the windows DRC fails with 3 new markers of the kit's deck (M1.S.6 and V1.S.4, rules that sign-off does not judge; signoff/pending), its bad input (a planted M2 shape) rejected; hand-off of the three revisions written, hand-off SDC check 0 of 84 failed for each revision and both bad copies rejected |
+| `lmu_top_r3` (top-r3-6) | `signoff run signoff/lmu_top_r3.toml --record` | **SIGNOFF PASS** (30 checks, frozen 18 of 18): setup +1.9 ps SS, hold +12.5 ps FF, 254.6 mW, IR 1.19% / 1.30% |
+| both levels linked | `make flat-sta`, `flat-sta-r2`, `flat-sta-r3` | 10 of 10 checks for each revision: func setup at SS +16.0 ps (r1), +0.4 ps (r2) and +0.7 ps (r3), both on `scan_in[8]` into slice 4's chain, hold +5.9 ps FF, insertion 415.9 ps, skew 57.0 ps |
+| own scripts | scan shift, floorplan and measure (each with its bad input), mask list, hand-off | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass on all levels; revision 3 uses 17 of the top's 274 spares and changes M1 to M4 and V1 to V3 only, no base layer; the mask list's bad input rejected; the windows DRC (the kit's deck on the change's windows of both tops) finds no new marker, its bad input (a planted M2 shape) rejected; hand-off of the three revisions written, hand-off SDC check 0 of 84 failed for each revision and both bad copies rejected |
 | function | CI (`make test`), sign-off bench, coverage and mutants | bench 13 of 13 (revision 3: 15 of 15) with the bring-up and core-reset cases; lines 100% and branches 99.5%; every drawn mutant killed |
 
-Two flow changes came with this build. The top's second routed ECO pass
+Four flow changes came with this build. The top's second routed ECO pass
 had lengthened a drain net from slice 0 to 320.97 ps of slew, which no
 flavour swap can mend, so a third pass now repairs only what is over a limit
 and reroutes only the nets that it changes (runs/top-route.rst, "top-14").
 Revision 3's router found a spare cell's output pin under a held wire, so a
 held net that a marker names is now routed with the changed nets in the
-next pass (runs/revision3-eco.rst, "top-r3-4"). On this layout one tapped
-net had been routed through M5 in revision 2, and the ECO routes the whole
-wire of each changed net again on M2 to M4, so its M4 to M5 via is gone:
-the mask list reads M1 to M5 and V1 to V4, where top-r3-3 changed M1 to M4
-and V1 to V3 only, and sign-off's frozen check fails on M5 and V4. Keeping
-a tapped net's wire above M4 is the open fix. The scripts of the revision 2
-and revision 3 ECOs all still serve the new layout, and none was set
-aside.
+next pass (runs/revision3-eco.rst, "top-r3-4"). One tapped net had been
+routed through M5 in revision 2, and rerouting its whole wire on M2 to M4
+removed an M4 to M5 via, which sign-off's frozen check rejected: a changed
+net that only gains pins and reaches above M4 now keeps its wire and gains
+a stub. And the kit's deck now checks the new wires in each routing pass,
+since the router does not know two of its rules that the new wires had
+broken three times (runs/revision3-eco.rst, "top-r3-6"). The scripts of
+the revision 2 and revision 3 ECOs all still serve the new layout, and none
+was set aside.
 
-Open: revision 3's frozen M5 and V4 and its 3 new DRC markers (the two
-rows of signoff/pending), and a passing `make signoff` from an empty build
-folder on the current commit, which would make release 1.2. The
+Open: a passing `make signoff` from an empty build folder on the current
+commit, which would make release 1.2 (signoff/pending is empty). The
 weightiest known weaknesses are that sign-off's DRC reads a draw of windows
 (275 of the top's 1,372), that every power and IR figure rests on the SRAM's
-typical view and on an assumed bump array, and that revision 2's flat setup
-margin is +0.4 ps on a `scan_in` path (doc/verification.rst, "Not run").
+typical view and on an assumed bump array, and that the flat setup margins
+of revisions 2 and 3 are +0.4 and +0.7 ps on a `scan_in` path, with
+revision 3's new bit 0 of the south finalizer at +1.9 ps at the top
+(doc/verification.rst, "Not run"; runs/revision3-eco.rst, "top-r3-6").
 
 Release 1.1 is commit 96bb562 ([doc/release_notes.rst](doc/release_notes.rst)).
 Its RTL has the configuration fault above.
@@ -89,13 +91,14 @@ Its RTL has the configuration fault above.
 ## Targets
 
 Every figure below comes from the build described under "Status" (runs
-slice-13 rebuilt, top-14, top-14-r2 and top-r3-4; flow of fcab5a9), unless
+slice-13 rebuilt, top-14, top-14-r2 and top-r3-6; flows of fcab5a9 and
+4b2fa38), unless
 a row names another run. Figures whose worst path starts or ends at an SRAM,
 and every power and IR figure, are estimates on the SRAM's typical view.
 
 | target (the specification's) | revision 1 | revision 2 | revision 3 | measured by |
 |---|---|---|---|---|
-| core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +21.0 ps, top +16.0 ps; flat +16.0 ps | slice +20.1 ps, top +15.1 ps; flat +0.4 ps | top +0.5 ps (the south finalizer's new bit 0); flat +0.5 ps; slice is revision 2's | sign-off slack, `scripts/flat_sta.tcl` |
+| core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +21.0 ps, top +16.0 ps; flat +16.0 ps | slice +20.1 ps, top +15.1 ps; flat +0.4 ps | top +1.9 ps (the south finalizer's new bit 0); flat +0.7 ps (`scan_in[8]`); slice is revision 2's | sign-off slack, `scripts/flat_sta.tcl` |
 | hold 8 ps uncertainty, at SS and FF | slice +12.9 ps (estimate, ends at an SRAM pin), top +12.5 ps, flat +5.9 ps (FF) | slice +10.4 ps, top +12.5 ps, flat +5.9 ps (FF) | top +12.5 ps, flat +5.9 ps (FF) | sign-off slack, flat timing |
 | SS at 0.63 V, 100 C, 5% OCV; setup uncertainty 3% (27.3 ps) | every check at SS with these | same, 27.3 ps kept | same, 27.3 ps kept | sign-off corners |
 | ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,060.1 ps, hold +5.9 ps | same | same | sign-off slack, crossings; flat timing |
@@ -105,13 +108,13 @@ and every power and IR figure, are estimates on the SRAM's typical view.
 | slice utilization 52% | 51.8% at floorplan, 54.8% routed (spares included) | frozen | frozen | floorplan check |
 | channels at most 12 um | 12.0 um | frozen | frozen | floorplan check |
 | pins: activations and weights west, results east, clock and ring north middle | as specified (doc/integration.rst, "Pin map") | frozen | frozen | floorplan check, `scripts/pin_map.tcl` |
-| layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | new wires on M2 to M4 only; mask list M1 to M5, V1 to V4 (M5 and V4 lose shapes of rerouted nets) | sign-off routing, `make mask-list-r3` |
+| layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | new wires on M2 to M4 only; mask list M1 to M4, V1 to V3 (M1 as vias' enclosures) | sign-off routing, `make mask-list-r3` |
 | insertion at most 595 ps, skew at most 100 ps | 415.9 ps, 57.0 ps (flat, SS) | 415.9 ps, 57.0 ps | 415.9 ps, 57.0 ps | flat timing |
 | SLVT at most 25% per level | slice 2 cells (0.01%), top 56 (0.18%, the `scan_in` wires) | slice 144 (0.46%), top 146 (0.47%) | top 146 (0.47%), unchanged | sign-off, `scripts/measure.tcl` |
 | static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.40% / 0.48%, top 1.16% / 1.26% (VDD / VSS; estimates on an assumed bump array) | slice 0.42% / 0.50%, top 1.19% / 1.30% (estimates) | top 1.19% / 1.30% (estimates) | sign-off ir |
 | at most 17 cycles from last activation to first result | 16 | 16 | 16 (directed and workload runs of the patched bench) | sign-off bench |
 | 4 products per lane per cycle | 4.0 (workload run) | 4.0 | 4.0 | sign-off bench |
-| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.29%; equiv and frozen pass | no cell added, removed or resized; 17 spares connected; equiv 6 of 6 against the patched RTL; frozen fails on M5 and V4 | sign-off frozen, equiv, goals |
+| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.29%; equiv and frozen pass | no cell added, removed or resized; 17 spares connected; equiv 6 of 6 against the patched RTL; frozen 18 of 18 | sign-off frozen, equiv, goals |
 | about 230,000 placed cells | 279,640 (8 x 31,098 + 30,856), 1.22 times, spares included | unchanged | unchanged | `scripts/size_by_unit.tcl`, `scripts/measure.tcl` |
 | 32 SRAM macros | 24, 3 a slice | unchanged | unchanged | |
 | coverage (lines and branches) | top 100% / 99.5%, slice 100% / 100% | same RTL | top 100% / 99.5% on the patched RTL | sign-off coverage |
