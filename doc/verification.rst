@@ -218,6 +218,21 @@ with sed, and runs the same bench on the copy. The copy fails with
 ends, and the self-test then passes. It exits nonzero if the copy is not
 caught. Both steps run in CI side by side.
 
+Revision 3's routing passes
+---------------------------
+
+Revision 3's route turns each marker into a keep-out or a net to route
+in the next pass: ``flow/revision3_keepouts.py`` reads the router's
+markers and ``flow/revision3_kit_keepouts.py`` the new markers of the
+kit's deck on the new wires. ``tests/cases/revision3_keepouts.py`` runs
+both on known reports in CI (step ``revision3_keepouts``): a held signal
+net is freed, a marker against a clock net or a kept net's old wire
+becomes a keep-out, an M1 rule goes on V1, and a marker of no routed net,
+a V4 or base-layer rule, a count that differs from the listed markers, an
+unparsed marker line, a report without a verdict and a DEF without units
+all stop the pass. The test was seen to fail with the M1 rule put on M1,
+and with a kept net's old wire freed like a signal net.
+
 CI time
 -------
 

@@ -38,6 +38,7 @@ four_state_group() {
   step xcheck_revision3_bad scripts/xcheck.sh --revision3 --broken &
   wait
   step router_markers tclsh tests/cases/router_markers.tcl
+  step revision3_keepouts python3 tests/cases/revision3_keepouts.py
 }
 
 # Each revision's bench on the other's RTL must fail, and every mutant of the
