@@ -74,7 +74,7 @@ wait $function_pid $four_state_pid $revision3_pid $flow_pid
 passed=0
 failed=0
 for name in revision3_sources model model_revision3 signoff_top_function signoff_top_r3_function \
-            signoff_slice_function xcheck xcheck_bad xcheck_revision3 xcheck_revision3_bad router_markers \
+            signoff_slice_function xcheck xcheck_bad xcheck_revision3 xcheck_revision3_bad router_markers revision3_keepouts \
             revision3_cross_check revision3_mutants slice_flow signoff_slice_early floorplan_check \
             floorplan_check_bad top_synthesis signoff_top_early; do
   result=$(cat "$log_dir/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
