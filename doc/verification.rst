@@ -396,11 +396,11 @@ top-route.rst, "The router's markers against sign-off's deck"); from
 release 1.1 every route of both levels ends with no marker (run top-13),
 and the stages fail otherwise, but the deck still reads only its draw. On
 the layout of the mended RTL (runs slice-13, top-14, top-14-r2 and
-top-r3-6) each level passed its own sign-off's draw, and one more draw
-with ``--only drc --seed 11`` on each level passed too (each top 275
-windows, about 75 minutes; each slice 36), with ``--seed 12`` on both
-slices as well. How many windows the draws share was not counted, so
-together they read at most 550 of each top's 1,372 windows and 108 of each
+top-r3-6) each level passed its own sign-off's draw, and more draws with
+``--only drc --seed N`` passed too: seeds 11 and 13 on each top (275
+windows each, 52 to 76 minutes) and seeds 11 and 12 on each slice (36
+windows each). How many windows the draws share was not counted, so
+together they read at most 825 of each top's 1,372 windows and 108 of each
 slice's 121. The unit benches that were used while writing
 the RTL are not part of the repository.
 

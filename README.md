@@ -79,8 +79,8 @@ was set aside.
 Open: a passing `make signoff` from an empty build folder on the current
 commit, which would make release 1.2 (signoff/pending is empty). The
 weightiest known weaknesses are that sign-off's DRC reads a draw of windows
-(275 of the top's 1,372; one more draw on each top and two more on each
-slice, with `--seed`, passed as well), that every power and IR figure rests on the SRAM's
+(275 of the top's 1,372; two more draws on each level, with `--seed`,
+passed as well), that every power and IR figure rests on the SRAM's
 typical view and on an assumed bump array, and that the flat setup margins
 of revisions 2 and 3 are +0.4 and +0.7 ps on a `scan_in` path, with
 revision 3's new bit 0 of the south finalizer at +1.9 ps at the top
