@@ -40,7 +40,10 @@
       "+test=core_reset +seed=6",
       "+test=ring_reset +seed=7",
       "+test=extremes +seed=8",
-      "+test=drain +seed=9"
+      "+test=drain +seed=9",
+      "+test=short_resets +seed=10",
+      "+test=short_resets +seed=11",
+      "+test=short_resets +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,8 +12,9 @@ Runs
 ----
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The
-nine runs took 2.1 s together in the run named under "Coverage and
-mutants" (extremes 0.7 s, ring 0.4 s, the rest 0.3 s or less each). Nearly
+nine runs other than ``short_resets`` took 2.1 s together in the run named
+under "Coverage and mutants" (extremes 0.7 s, ring 0.4 s, the rest 0.3 s or
+less each), and each ``short_resets`` run takes about 0.4 s. Nearly
 all of signoff's bench check, 90 to 105 s at the top, is the Verilator build.
 
 =============  ===============================================================
@@ -54,6 +55,15 @@ extremes       zero codes, bin saturation both ways, underflow, output
 drain          back-to-back 32-beat dot products with a distinct weight vector
                per lane, every beat checked, beats of a dot product back to
                back (R1)
+short_resets   16 rounds of two to five ``rst_n`` pulses in a row, each 2 to 8
+               cycles low with 0 to 12 cycles high between them, from 0.5 to
+               15.5 ns after the data byte of a LENGTH or SCALE write enters
+               node 0, all drawn from the seed. Every fourth round has dot
+               products streaming while the write crosses. TAKEN read as
+               ``act_ready`` rises must equal TAKEN once the unit has settled,
+               ``act_ready`` may not fall between dot products after it rises,
+               and three dot products on the new value are checked (seeds 10,
+               11 and 12, and 12 in revision 3)
 =============  ===============================================================
 
 Every run also checks, in every cycle, that the two readies are never high

@@ -436,7 +436,15 @@ module lmu_tb;
   bit ready_read_waits;
   int ready_read_tag;
   logic [7:0] ready_read_count;
+  logic [7:0] ready_read_mask;
   int ready_read_edge;
+
+  // Once act_ready has risen after a core reset, no take is due until the next write
+  bit boundary_strict;
+
+  // Last data byte into the ring
+  int last_data_tag;
+  longint last_data_ps;
 
   // Initial state
   initial begin
@@ -556,7 +564,11 @@ module lmu_tb;
     ready_read_waits = 0;
     ready_read_tag = 0;
     ready_read_count = '0;
+    ready_read_mask = 8'hFF;
     ready_read_edge = 0;
+    boundary_strict = 0;
+    last_data_tag = 0;
+    last_data_ps = 0;
     flag_events.push_back('{start_ps: 0, end_ps: 0, set: 0, lanes: '1});
   end
 
@@ -719,7 +731,7 @@ module lmu_tb;
       core_ready_edge = edge_index - core_rise;
       if (ready_read_waits) begin
         ring_queue.push_back('{value: 8'h3C, tag: ready_read_tag, checked: 1, expect_value: ready_read_count,
-                               expect_mask: 8'hFF});
+                               expect_mask: ready_read_mask});
         ready_read_waits = 0;
       end
     end
@@ -774,6 +786,12 @@ module lmu_tb;
       return;
     end
     boundary_low++;
+    if (boundary_strict) begin
+      if (boundary_low == 1) begin
+        fail("act_ready low between dot products after it rose from a core reset, with no write since");
+      end
+      return;
+    end
     if (sampled - last_config_event_cycle > 2000 || boundary_low > 1) begin
       fail($sformatf("act_ready low between dot products for %0d cycles without cause", boundary_low));
     end
@@ -1128,6 +1146,8 @@ module lmu_tb;
       node = ring_header[6:3];
       register = ring_header[2:0];
       entry.expect_value = in_byte;
+      last_data_tag = sent.tag;
+      last_data_ps = now_ps;
       if (ring_header[7]) begin
         if (node == 0 && register == 0) begin
           ring_length = in_byte < 31 ? 31 : int'(in_byte);
@@ -1382,11 +1402,12 @@ module lmu_tb;
 
   // The header goes in now and the data byte at the first ring edge after act_ready is seen high, so the
   // register is read as early as the ports allow
-  function automatic void ring_read_at_ready(logic [7:0] count);
+  function automatic void ring_read_at_ready(logic [7:0] count, logic [7:0] mask = 8'hFF);
     ring_header_only(header(0, 0, 3));
     ready_read_waits = 1;
     ready_read_tag = ring_tags;
     ready_read_count = count;
+    ready_read_mask = mask;
   endfunction
 
   task automatic ring_wait_idle();
@@ -1561,6 +1582,7 @@ module lmu_tb;
       "weights": run_weights();
       "ring": run_ring();
       "core_reset": run_core_reset();
+      "short_resets": run_short_resets();
       "ring_reset": run_ring_reset();
       "extremes": run_extremes();
       "drain": run_drain();
@@ -2303,6 +2325,150 @@ module lmu_tb;
              core_ready_edge, ready_read_edge);
     $display("LENGTH written in a core reset: TAKEN %0d to %0d", taken_before, value);
     settle_config(taken_before, 2);
+  endtask
+
+  // Short core resets in a row while a LENGTH or SCALE write crosses
+  task automatic run_short_resets();
+    startup();
+    load_weights(0, 128, 20, 100);
+    wait_writes();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      short_reset_round(round, round % 4 == 3);
+    end
+  endtask
+
+  // The pulses start a drawn delay after the write's data byte enters. Every pulse drops the beats offered
+  // and offers three dot products on the new values afresh, since a beat taken between pulses is lost. TAKEN
+  // is read as act_ready rises after the last pulse and again once the unit has settled, and the two must
+  // agree.
+  task automatic short_reset_round(int round, bit stream);
+    logic [7:0] value;
+    logic [7:0] ready_taken;
+    int taken_before;
+    int register;
+    int written;
+    int tag;
+    int pulses;
+    int low;
+    int high;
+    int delay_ps;
+    int polls;
+    int first_dot;
+    int early_rises;
+    string name;
+    string shape;
+    configure(32 + below(97), 35 + below(31));
+    ring_read(0, 3, value);
+    taken_before = int'(value);
+
+    // The new value
+    register = below(2);
+    name = register == 0 ? "LENGTH" : "SCALE";
+    written = register == 0 ? core_length : core_scale;
+    while (written == (register == 0 ? core_length : core_scale)) begin
+      written = register == 0 ? 32 + below(97) : 35 + below(31);
+    end
+
+    // Stream variant: dot products on the old values while the write crosses
+    if (stream) begin
+      /*verilator unroll_disable*/
+      for (int dot = 0; dot < 4; dot++) begin
+        push_dot(core_length);
+      end
+      wait_dot_beat(dots_done + 1, below(core_length));
+    end
+
+    // The TAKEN read's header follows the write, and its data byte is held back until the last pulse ends
+    tag = ring_frame(header(1, 0, register), 8'(register == 0 ? written - 1 : written), 0, '0, '0);
+    ring_read_at_ready(8'h00, 8'h00);
+    ready_read_waits = 0;
+    polls = 0;
+    while (last_data_tag != tag && polls < 100) begin
+      @(posedge ring_clk);
+      #0.05;
+      polls++;
+    end
+    if (last_data_tag != tag) begin
+      fail("bench: the write's data byte did not enter the ring");
+      return;
+    end
+    delay_ps = 500 + below(15000);
+    #(real'(last_data_ps + longint'(delay_ps) - longint'($realtime * 1000.0)) / 1000.0);
+
+    // Pulses. A gap of zero cycles joins two pulses into one.
+    if (register == 0) begin
+      core_length = written;
+    end else begin
+      core_scale = written;
+    end
+    pulses = 2 + below(4);
+    early_rises = 0;
+    shape = "";
+    /*verilator unroll_disable*/
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      high = 0;
+      if (pulse > 0) begin
+        high = below(13);
+        shape = {shape, $sformatf(" high %0d", high)};
+      end
+      if (pulse == 0 || high > 0) begin
+        if (pulse > 0) begin
+          core_reset_end();
+          wait_cycles(high);
+          early_rises += !core_waits_config;
+        end
+        core_reset_begin();
+        beat_queue.delete();
+        act_valid = 0;
+        /*verilator unroll_disable*/
+        for (int dot = 0; dot < 3; dot++) begin
+          push_dot(core_length);
+        end
+      end
+      low = 2 + below(7);
+      wait_cycles(low);
+      shape = {shape, $sformatf(" low %0d", low)};
+    end
+    first_dot = dots_done;
+    core_reset_end();
+    ready_read_waits = 1;
+    boundary_strict = 1;
+    $display("round %0d: %s %0d written, first pulse %0d ps after its data byte entered, %0d pulses:%s", round,
+             name, register == 0 ? written - 1 : written, delay_ps, pulses, shape);
+    if (early_rises > 0) begin
+      $display("round %0d: act_ready rose between pulses %0d times", round, early_rises);
+    end
+
+    // TAKEN as act_ready rises, then once settled
+    wait_for(UNTIL_REPLY, ready_read_tag, 0, 400);
+    ready_taken = reply_of(ready_read_tag);
+    wait_idle();
+    boundary_strict = 0;
+    if (dots_done - first_dot != 3) begin
+      fail($sformatf("%0d of 3 dot products on the new values ended", dots_done - first_dot));
+    end
+    wait_ring(20);
+    value = 8'h02;
+    polls = 0;
+    while (value[1] && polls < 20) begin
+      ring_read(0, 2, value);
+      polls++;
+    end
+    if (value != 8'h01) begin
+      fail($sformatf("STATUS %02x once settled, expected 01", value));
+    end
+    ring_read(0, 3, value);
+    if (value !== ready_taken) begin
+      fail($sformatf("TAKEN %0d as act_ready rose, %0d once settled, with no write since", ready_taken, value));
+    end
+    if (ready_taken === 8'(taken_before)) begin
+      fail($sformatf("TAKEN still %0d as act_ready rose after the write", taken_before));
+    end
+    ring_expect(0, register, 8'(register == 0 ? written - 1 : written));
+    taken_model = int'(value);
+    $display("round %0d: act_ready high at edge %0d after rst_n rose, TAKEN %0d, %0d at the rise, %0d settled",
+             round, core_ready_edge, taken_before, ready_taken, value);
   endtask
 
   // Ring reset alone

@@ -64,7 +64,8 @@
       "+test=extremes +seed=8",
       "+test=drain +seed=9",
       "+test=underflow +seed=10",
-      "+test=revision +seed=11"
+      "+test=revision +seed=11",
+      "+test=short_resets +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
