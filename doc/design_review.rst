@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by reviewers who had no part in it. They worked concrete cases through it and
-reported only faults that they could show. A second reading of the plan found
+The plan was read against the requirements before design work started.
+Each reading worked concrete cases through it and kept only faults that it
+could show. A second reading of the plan found
 cases S1 to S5. The table keeps each failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Runs of the
 testbench are named ``lmu_tb`` with their ``+test`` argument.
@@ -119,9 +119,15 @@ testbench are named ``lmu_tb`` with their ``+test`` argument.
        is reloaded, so the first dot product is framed with the reset value.
      - medium
      - ``act_ready`` stays low after a core reset until the core has taken the
-       ring's held configuration.
+       ring's held configuration and node 0's busy level, which also holds
+       while node 0 sees the core unloaded or still seeing a request, has
+       fallen (specification, "Configuration crossing").
      - ``lmu_tb +test=core_reset``: ``act_valid`` high in the first cycle after
-       the reset, with a non-default length.
+       the reset, with a non-default length. ``lmu_tb +test=short_resets``:
+       two to five short core resets while a write crosses, TAKEN read as
+       ``act_ready`` rises equal to TAKEN once settled, and no lost cycle
+       after it. Every mutant of the busy level is caught
+       (``tests/cases/config_busy_mutants.txt``).
    * - S3
      - Nothing starts a change of direction, so under back-to-back dot
        products a waiting weight write blocks its port for ever.

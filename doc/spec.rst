@@ -330,14 +330,41 @@ and for ``cfg_seen`` and ``cfg_ack`` to read low, before it loads the defaults.
 The core therefore never samples a word that is changing, even when it still
 sees the old request for two cycles after the reset.
 
-Node 0 also drives ``cfg_busy``, a registered copy of its offer, load and
-request (STATUS[1]), which the core synchronises in two stages. The level is
-high from before each request until after its acknowledge, so it is high
-whenever the core takes a word. After a core reset ``act_ready`` stays low
-until the core has taken a word and then reads ``cfg_busy`` low. A write to
-the length or the scale during the core reset is therefore taken before the
-first beat, and the first dot product after the reset always uses the values
-that the ring's registers hold.
+Node 0 also drives ``cfg_busy``, which the core synchronises in two stages. It
+is high while node 0 has an offer, a load or a request in progress (STATUS[1]),
+and also until node 0 sees the core's side at rest with a word loaded, that is
+``cfg_seen`` low and ``cfg_loaded`` high through node 0's synchronisers. The
+core's ``cfg_ack`` is never high while its ``cfg_seen`` is low, so the
+acknowledge needs no term of its own. The level is therefore high from before
+each request until node 0 has seen the core's copy of the request fall, and
+whenever node 0 sees a core that holds no word. After a core reset
+``act_ready`` stays low until the core has taken a word and then reads
+``cfg_busy`` low.
+
+Node 0 sees the core two ``ring_clk`` cycles late, and that is why the core's
+side is part of the level. After short core resets in a row, node 0 can end its
+request on an acknowledge that the core gave before its last reset, and only
+one cycle later see ``cfg_loaded`` low and offer its registers again. A level
+made of node 0's own state would fall for that one cycle, and the core, which
+has taken the word again after the reset, would raise ``act_ready`` with one
+take still to come. With the core's side in the level it stays high through
+that cycle. For the level to fall, node 0 must have ended its request at least
+a cycle earlier and must then see the core loaded and no longer seeing the
+request. A core reset after that sample can be followed by a take only while
+the core still sees the request, and it no longer does. So ``act_ready`` rises
+only after the last take, TAKEN already counts every take when it rises, and no
+take follows unless a new write is made. A write to the length or the scale
+during a core reset is taken before the first beat, and the first dot product
+after the reset uses the values that the ring's registers hold.
+
+The argument assumes that each sample of node 0 shows the core's bits as they
+stood at one instant. A sample taken on the very core edge at which a reset
+clears them can resolve the bits differently and show rest for one cycle
+(``cfg_seen`` already low, ``cfg_loaded`` still high). The late take then needs
+that resolution and also a reset that spans the next ``ring_clk`` edge and ends
+while the core still sees the request. The design does not guard against this
+combination, and RTL simulation, which changes the bits together, cannot
+produce it.
 
 Status and the saturation flags
 -------------------------------

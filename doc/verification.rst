@@ -116,16 +116,19 @@ runs does. The same three clears are then written with the core clock at
 Coverage and mutants
 --------------------
 
-Both run in CI on both levels. The figures below are from the run of
-21 December 2026,
-``signoff run signoff/lmu_top.toml -j 2 --only lock,design,bench,coverage,mutants --out build/dev_mutants/top``,
-and the same for ``signoff/lmu_slice.toml`` with ``--out build/dev_mutants/slice``.
-Both ended in SIGNOFF PARTIAL with all five checks passed.
+Both run in CI on both levels. The top's figures below are from the run of
+26 December 2026 on the RTL with node 0's present busy level,
+``signoff run signoff/lmu_top.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/s32_top_function``,
+and the slice's from the run of 21 December 2026 with
+``signoff/lmu_slice.toml`` and ``--out build/dev_mutants/slice`` (its RTL
+has not changed since). Both ended in SIGNOFF PARTIAL with all five checks
+passed. The top's one missed branch is the sequencer's unreachable else
+(``rtl/lmu_sequencer.sv`` line 162).
 
 ==========  ==================  ===================  ============  ============
 level       lines               branches             mutants       control
 ==========  ==================  ===================  ============  ============
-lmu_top     100% (436 of 436)   99.5% (183 of 184)   30 of 30      20 of 20
+lmu_top     100% (446 of 446)   99.5% (188 of 189)   30 of 30      20 of 20
 lmu_slice   100% (154 of 154)   100% (58 of 58)      30 of 30      20 of 20
 ==========  ==================  ===================  ============  ============
 
@@ -242,6 +245,22 @@ a V4 or base-layer rule, a count that differs from the listed markers, an
 unparsed marker line, a report without a verdict and a DEF without units
 all stop the pass. The test was seen to fail with the M1 rule put on M1,
 and with a kept net's old wire freed like a signal net.
+
+Mutants of node 0's busy level
+------------------------------
+
+Sign-off's mutant draw does not reach node 0's busy level, which holds
+``act_ready`` after a core reset. Its mutants are listed in
+``tests/cases/config_busy_mutants.txt`` and run in CI (step
+``config_busy_mutants``, with ``scripts/revision3_bench.py mutants`` on
+revision 3's bench, whose lines of node 0 equal those of revisions 1 and 2).
+Each term stuck at 0, the loaded term inverted, the offer stuck at 1 and a
+reset value of 0 are caught. The acknowledge in place of the core's copy of
+the request is listed as equivalent, because the core's acknowledge is never
+high without that copy, and it survives. The copy of the request stuck at 0
+is caught by ``short_resets`` alone, in one round of one seed, so the margin
+for that term is thin. The bench runs each test at one ring clock phase,
+drawn from its seed, and the mutants were not run at other phases.
 
 CI time
 -------
@@ -380,19 +399,8 @@ Not run
 Functional patterns through the scan chains (capture), and any fault
 coverage figure, are not run.
 
-Sign-off's mutant draw did not reach the lines that hold ``act_ready`` after
-a core reset until node 0's busy level falls. Ten mutants of those lines
-were run by hand with ``scripts/revision3_bench.py mutants`` and a scratch
-list that is not kept; three survived at first (the busy level without its
-request term, without its load term, and with a reset value of 0), and the
-TAKEN read and the ring reset case in the table above were added for them.
-Each now fails in all seven ring clock phases of the bench. Two margins are
-thin. In the worst phase the TAKEN read passes node 0 at the same ring edge
-at which a mutant's count would move, so one more ring cycle of delay in
-the bench would let the first two mutants through. The ring reset case hits
-its window (the reset lands 4.4 to 5.1 ns after the core's take, before the
-acknowledge is counted) only by the bench's timing, which was shown with
-internal prints and is not checked at the ports.
+Mutants of node 0's busy level were run at one ring clock phase a test (see
+"Mutants of node 0's busy level").
 
 Sign-off's DRC reads a draw of windows in each run: 36 of the slice's 121
 and 275 of the top's 1,372. On the release databases we ran it again with

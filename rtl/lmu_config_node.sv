@@ -151,15 +151,18 @@ module lmu_config_node
     end
   end
 
-  // Busy while an offer, a load or a request is in progress, as STATUS[1].
-  // After a core reset the core waits for this level to fall, so that it
-  // starts on the values that LENGTH and SCALE hold and not on a word that
-  // was loaded before a later write.
+  // Busy until node 0 has no offer, load or request in progress and sees the
+  // core loaded and no longer seeing a request. Node 0 sees the core two
+  // cycles late, so its own state alone could go idle between an acknowledge
+  // given before a core reset and the offer that the reset calls for. After a
+  // core reset the core waits for this level to fall before it raises
+  // act_ready. The acknowledge needs no term of its own, since the core only
+  // raises it with its copy of the request.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       cfg_busy <= 1'b1;
     end else begin
-      cfg_busy <= offer || loading || cfg_req;
+      cfg_busy <= offer || loading || cfg_req || core_seen || !core_loaded;
     end
   end
 

@@ -42,10 +42,12 @@ four_state_group() {
 }
 
 # Each revision's bench on the other's RTL must fail, and every mutant of the
-# lines that revision 3 changes must be caught
+# lines that revision 3 changes, and of node 0's busy level, must be caught
 revision3_group() {
   step revision3_cross_check python3 scripts/revision3_bench.py --jobs 4 cross-check
   step revision3_mutants python3 scripts/revision3_bench.py --jobs 4 mutants
+  step config_busy_mutants python3 scripts/revision3_bench.py --jobs 4 mutants \
+    --list tests/cases/config_busy_mutants.txt --out build/revision3_bench/config_busy_mutants
 }
 
 flow_group() {
@@ -75,7 +77,7 @@ passed=0
 failed=0
 for name in revision3_sources model model_revision3 signoff_top_function signoff_top_r3_function \
             signoff_slice_function xcheck xcheck_bad xcheck_revision3 xcheck_revision3_bad router_markers revision3_keepouts \
-            revision3_cross_check revision3_mutants slice_flow signoff_slice_early floorplan_check \
+            revision3_cross_check revision3_mutants config_busy_mutants slice_flow signoff_slice_early floorplan_check \
             floorplan_check_bad top_synthesis signoff_top_early; do
   result=$(cat "$log_dir/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
   echo "$result"

@@ -137,7 +137,7 @@ Nothing of the kit is copied here.
 
 ## Use
 
-    make test        # what CI runs (20 steps, 10 to 21 minutes here)
+    make test        # what CI runs (21 steps, 10 to 21 minutes here)
     make slice       # slice to GDS and its abstract, into build/lmu_slice
     make top         # top to GDS on the slice's views, into build/lmu_top
     make slice-r2    # revision 2 of the slice: ECO rounds at 869.5 ps, into build/lmu_slice_r2
