@@ -239,6 +239,10 @@ proc spare_kind {inst} {
   return ""
 }
 
+proc spare_pin {pin_map pin} {
+  return [expr {[dict exists $pin_map $pin] ? [dict get $pin_map $pin] : $pin}]
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -302,13 +306,51 @@ proc wire_layers {net} {
   return [lsort -unique $layers]
 }
 
-# An XNOR2 with B left on the tie net serves as an inverter, counted 5 um
-# farther than an inverter, because it is slower.
+# An XNOR2 with B left on the tie net serves as an inverter, and an OAI21
+# with A2 or an AOI21 with B on the tie net as a NAND2. Each is counted 5 um
+# farther than the gate itself, because it is slower. Stand-ins map the
+# patch's pins to their own.
+set stand_ins [dict create \
+  inv {xnor2 {A A}} \
+  nand2 {oai21 {A A1 B B} aoi21 {A A1 B A2}}]
 # Regions whose clusters each patch may use. The finalizers' own clusters
 # lie 34 um and more from their output stages, and the skew and column
 # clusters between the two stages lie within 18 um.
 set neighbours [dict create south {south north skew columns} north {north south skew columns} ring {ring}]
+# The gates of bit 0's path from the finalizer's own bit 0 to its register
+# take their spares first, in both finalizers, since that path has the least
+# slack. A gate's other anchors are gates already placed that it drives.
+set gates {}
 foreach region {north south ring} {
+  foreach {name kind pins output} [dict get $patch $region] {
+    if {[regexp {_result0(_n)?$} $name]} {
+      lappend gates [list $region $name $kind $pins $output]
+    }
+  }
+}
+foreach region {north south ring} {
+  foreach {name kind pins output} [dict get $patch $region] {
+    if {![regexp {_result0(_n)?$} $name]} {
+      lappend gates [list $region $name $kind $pins $output]
+    }
+  }
+}
+
+# Every new net exists before the first gate, since a gate placed early
+# may read the output of one placed later
+set nets [dict create]
+set placed [dict create]
+foreach gate $gates {
+  set output [lindex $gate 4]
+  set net_name revision3_[string range $output 4 end]
+  set net [odb::dbNet_create [block] $net_name]
+  if {$net eq "NULL"} {
+    error "revision3: net $net_name exists"
+  }
+  dict set nets [string range $output 4 end] $net
+}
+foreach gate $gates {
+  lassign $gate region name kind pins output
   set free {}
   dict for {cluster cells} $clusters {
     if {[regsub {_\d+$} $cluster ""] in [dict get $neighbours $region]} {
@@ -320,109 +362,111 @@ foreach region {north south ring} {
     }
   }
   set free [lsort -command compare_names $free]
-  set sinks [dict get $new_sinks $region]
-  set nets [dict create]
-  set placed [dict create]
-  foreach {name kind pins output} [dict get $patch $region] {
-    set anchors {}
-    foreach {pin signal} $pins {
-      if {[string match tap:* $signal]} {
-        lappend anchors [centre [[driver_of [dict get $taps $region [string range $signal 4 end]]] getInst]]
-      } elseif {[string match new:* $signal]} {
-        lappend anchors [centre [dict get $placed [string range $signal 4 end]]]
-      }
+  set anchors {}
+  foreach {pin signal} $pins {
+    if {[string match tap:* $signal]} {
+      lappend anchors [centre [[driver_of [dict get $taps $region [string range $signal 4 end]]] getInst]]
+    } elseif {[string match new:* $signal] && [dict exists $placed [string range $signal 4 end]]} {
+      lappend anchors [centre [dict get $placed [string range $signal 4 end]]]
     }
-    foreach {register sink_output} $sinks {
-      if {$sink_output eq $output} {
-        lappend anchors [centre [inst_named $register]]
-      }
+  }
+  foreach {other_name other_kind other_pins other_output} [dict get $patch $region] {
+    if {[dict exists $placed [string range $other_output 4 end]] && $output in [dict values $other_pins]} {
+      lappend anchors [centre [dict get $placed [string range $other_output 4 end]]]
     }
-    set x [expr {([tcl::mathop::+ {*}[lmap anchor $anchors {lindex $anchor 0}]]) / [llength $anchors]}]
-    set y [expr {([tcl::mathop::+ {*}[lmap anchor $anchors {lindex $anchor 1}]]) / [llength $anchors]}]
-    set spare ""
-    set best 0
-    foreach inst $free {
-      set penalty 0
-      if {$kind eq "inv" && [spare_kind $inst] eq "xnor2"} {
-        set penalty [database_units 5]
-      } elseif {[spare_kind $inst] ne $kind} {
-        continue
-      }
-      lassign [centre $inst] sx sy
-      set distance [expr {abs($sx - $x) + abs($sy - $y) + $penalty}]
-      if {$spare eq "" || $distance < $best} {
-        set spare $inst
-        set best $distance
-      }
+  }
+  foreach {register sink_output} [dict get $new_sinks $region] {
+    if {$sink_output eq $output} {
+      lappend anchors [centre [inst_named $register]]
     }
-    if {$spare eq ""} {
-      error "revision3: no free $kind spare in region $region for $name"
+  }
+  set x [expr {([tcl::mathop::+ {*}[lmap anchor $anchors {lindex $anchor 0}]]) / [llength $anchors]}]
+  set y [expr {([tcl::mathop::+ {*}[lmap anchor $anchors {lindex $anchor 1}]]) / [llength $anchors]}]
+  set spare ""
+  set best 0
+  foreach inst $free {
+    set penalty 0
+    set candidates [expr {[dict exists $stand_ins $kind] ? [dict get $stand_ins $kind] : {}}]
+    if {[dict exists $candidates [spare_kind $inst]]} {
+      set penalty [database_units 5]
+    } elseif {[spare_kind $inst] ne $kind} {
+      continue
     }
-    set free [lsearch -all -inline -not -exact $free $spare]
-    lappend used $spare
-    regexp {^spare_([a-z]+_\d+)_} [$spare getName] -> cluster
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y) + $penalty}]
+    if {$spare eq "" || $distance < $best} {
+      set spare $inst
+      set best $distance
+    }
+  }
+  if {$spare eq ""} {
+    error "revision3: no free $kind spare in region $region for $name"
+  }
+  set pin_map {}
+  if {[spare_kind $spare] ne $kind} {
+    set pin_map [dict get $stand_ins $kind [spare_kind $spare]]
+  }
+  set free [lsearch -all -inline -not -exact $free $spare]
+  lappend used $spare
+  regexp {^spare_([a-z]+_\d+)_} [$spare getName] -> cluster
 
-    # The cluster's tie net loses the inputs that the patch takes
-    set tie_net [[block] findNet spare_${cluster}_tie]
-    if {$tie_net eq "NULL"} {
-      error "revision3: cluster $cluster has no tie net"
+  # The cluster's tie net loses the inputs that the patch takes
+  set tie_net [[block] findNet spare_${cluster}_tie]
+  if {$tie_net eq "NULL"} {
+    error "revision3: cluster $cluster has no tie net"
+  }
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+      error "revision3: [$spare getName]/[[$iterm getMTerm] getName] is not on the tie net"
     }
-    foreach iterm [$spare getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
-        error "revision3: [$spare getName]/[[$iterm getMTerm] getName] is not on the tie net"
-      }
-    }
-
-    # Spares and their tie nets are dont_touch. Whether odb still lets a
-    # spare's pin change net is tried once and noted; the spare and its tie
-    # net are then released for the edit and held again after.
-    if {![info exists ::dont_touch_tried]} {
-      set ::dont_touch_tried 1
-      set iterm [$spare findITerm [lindex $pins 0]]
-      if {[catch {$iterm disconnect} message]} {
-        note "odb refuses to disconnect a pin of dont_touch [$spare getName]: [string trim $message]"
-      } else {
-        note "odb disconnects a pin of dont_touch [$spare getName] without complaint"
-        $iterm connect $tie_net
-      }
-    }
-    $spare setDoNotTouch 0
-    $tie_net setDoNotTouch 0
-    mark_lost $tie_net
-
-    foreach {pin signal} $pins {
-      if {$signal eq "tie"} {
-        continue
-      }
-      if {[string match tap:* $signal]} {
-        set net [dict get $taps $region [string range $signal 4 end]]
-      } else {
-        set net [dict get $nets [string range $signal 4 end]]
-      }
-      set iterm [$spare findITerm $pin]
-      $iterm disconnect
-      $iterm connect $net
-      mark_gained $net $iterm
-    }
-    set net_name revision3_[string range $output 4 end]
-    set net [odb::dbNet_create [block] $net_name]
-    if {$net eq "NULL"} {
-      error "revision3: net $net_name exists"
-    }
-    dict set nets [string range $output 4 end] $net
-    dict set placed [string range $output 4 end] $spare
-    [$spare findITerm Y] connect $net
-    mark_changed $net
-    $spare setDoNotTouch 1
-    $tie_net setDoNotTouch 1
-    lassign [centre $spare] sx sy
-    note [format "%-6s %-18s %-26s %-18s (%.2f, %.2f) %5.1f um from its anchor  %s" $region $name [$spare getName] \
-      [master_of $spare] [microns $sx] [microns $sy] [microns $best] \
-      [join [lmap {pin signal} $pins {string cat $pin "=" [expr {$signal eq "tie" ? "tie" : [string range $signal 4 end]}]}] " "]]
   }
 
-  # The registers' D pins move to the patch's outputs
-  foreach {register output} $sinks {
+  # Spares and their tie nets are dont_touch. Whether odb still lets a
+  # spare's pin change net is tried once and noted; the spare and its tie
+  # net are then released for the edit and held again after.
+  if {![info exists ::dont_touch_tried]} {
+    set ::dont_touch_tried 1
+    set iterm [$spare findITerm [spare_pin $pin_map [lindex $pins 0]]]
+    if {[catch {$iterm disconnect} message]} {
+      note "odb refuses to disconnect a pin of dont_touch [$spare getName]: [string trim $message]"
+    } else {
+      note "odb disconnects a pin of dont_touch [$spare getName] without complaint"
+      $iterm connect $tie_net
+    }
+  }
+  $spare setDoNotTouch 0
+  $tie_net setDoNotTouch 0
+  mark_lost $tie_net
+
+  foreach {pin signal} $pins {
+    if {$signal eq "tie"} {
+      continue
+    }
+    if {[string match tap:* $signal]} {
+      set net [dict get $taps $region [string range $signal 4 end]]
+    } else {
+      set net [dict get $nets [string range $signal 4 end]]
+    }
+    set iterm [$spare findITerm [spare_pin $pin_map $pin]]
+    $iterm disconnect
+    $iterm connect $net
+    mark_gained $net $iterm
+  }
+  set net [dict get $nets [string range $output 4 end]]
+  dict set placed [string range $output 4 end] $spare
+  [$spare findITerm Y] connect $net
+  mark_changed $net
+  $spare setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+  lassign [centre $spare] sx sy
+  note [format "%-6s %-18s %-26s %-18s (%.2f, %.2f) %5.1f um from its anchor  %s" $region $name [$spare getName] \
+    [master_of $spare] [microns $sx] [microns $sy] [microns $best] \
+    [join [lmap {pin signal} $pins {string cat $pin "=" [expr {$signal eq "tie" ? "tie" : [string range $signal 4 end]}]}] " "]]
+}
+
+# The registers' D pins move to the patch's outputs
+foreach region {north south ring} {
+  foreach {register output} [dict get $new_sinks $region] {
     set iterm [[inst_named $register] findITerm D]
     mark_lost [$iterm getNet]
     $iterm disconnect
