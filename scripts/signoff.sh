@@ -51,9 +51,10 @@ step top_r2_signoff signoff run signoff/lmu_top_r2.toml -j 5 &
 step top_r3_flow make top-r3 top-r3-synth top-r3-picture
 
 # Every level is built now, so nothing below builds a stage again. The own
-# scripts run in three lanes beside the sign-offs, each script with its
-# bad-input run, which passes when the script rejects the bad input. Flat
-# timing, which holds the whole unit in memory, runs in the first lane only.
+# scripts run one after another beside the three top sign-offs, each script
+# with its bad-input run, which passes when the script rejects the bad
+# input. Three lanes of them beside the sign-offs ran the machine out of
+# memory, and the kernel stopped a sign-off.
 step top_r3_signoff signoff run signoff/lmu_top_r3.toml -j 5 &
 (
   step xcheck make xcheck
@@ -64,12 +65,6 @@ step top_r3_signoff signoff run signoff/lmu_top_r3.toml -j 5 &
   step floorplan_bad make floorplan-check-bad
   step measure make measure
   step measure_bad make measure-bad
-  step flat_timing make flat-sta
-  step flat_timing_bad make flat-sta-self-test
-  step flat_timing_r2 make flat-sta-r2
-  step flat_timing_r3 make flat-sta-r3
-) &
-(
   step scan_shift_r3 make scan-shift-r3
   step floorplan_r3 make floorplan-check-r3
   step measure_r3 make measure-r3
@@ -77,8 +72,10 @@ step top_r3_signoff signoff run signoff/lmu_top_r3.toml -j 5 &
   step mask_list_bad make mask-list-bad
   step drc_windows_r3 make drc-windows-r3
   step drc_windows_bad make drc-windows-bad
-) &
-(
+  step flat_timing make flat-sta
+  step flat_timing_bad make flat-sta-self-test
+  step flat_timing_r2 make flat-sta-r2
+  step flat_timing_r3 make flat-sta-r3
   step handoff make handoff
   step handoff_sdc make handoff-sdc-check
   step handoff_sdc_bad make handoff-sdc-check-bad
