@@ -460,9 +460,10 @@ Findings from the layout of the mended RTL
 ------------------------------------------
 
 Revision 3's change made again on the layout of the mended RTL (run
-top-r3-4) found two cases that the earlier layout did not show. Run
-top-r3-6 and its sign-off cover both (run record "Revision 3 top:
-metal-only functional change", section "top-r3-6").
+top-r3-4) found two cases that the earlier layout did not show, and the
+layout of the RTL of b0f744a found a third. Runs top-r3-6 and top-r3-9 and
+their sign-offs cover them (run record "Revision 3 top: metal-only
+functional change", sections "top-r3-6" and "top-r3-7 to top-r3-9").
 
 .. list-table::
    :header-rows: 1
@@ -497,3 +498,16 @@ metal-only functional change", section "top-r3-6").
        becomes a keep-out of the next pass.
      - Run top-r3-6: two new markers in pass 4, none in pass 5; ``make
        drc-windows-r3`` on the change's full windows.
+   * - L3
+     - On a new layout of revisions 1 and 2 (top-15-r2), the spare choice,
+       which took each gate's nearest free spare of its kind in the patch's
+       order, gave the north finalizer's underflow term the skew cluster's
+       NAND2s and sent the south bit 0 to a cluster 18 um away and back:
+       -12.6 ps of setup at SS on the south ``result[0]``.
+     - high
+     - The gates of bit 0's path take their spares first in both
+       finalizers, a gate is also drawn to the placed gates that it drives,
+       and an OAI21 or AOI21 with one input on the tie net stands in for a
+       NAND2.
+     - Run top-r3-9: both ``result[0]`` paths +27.1 and +27.6 ps at the
+       top's probe; ``lmu_top_r3`` sign-off.

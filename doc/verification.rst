@@ -413,13 +413,13 @@ violation, and two in windows that it did not read (runs
 top-route.rst, "The router's markers against sign-off's deck"); from
 release 1.1 every route of both levels ends with no marker (run top-13),
 and the stages fail otherwise, but the deck still reads only its draw. On
-the layout of the mended RTL (runs slice-13, top-14, top-14-r2 and
-top-r3-6) each level passed its own sign-off's draw, and more draws with
-``--only drc --seed N`` passed too: seeds 11 and 13 on each top (275
-windows each, 52 to 76 minutes) and seeds 11 and 12 on each slice (36
-windows each). How many windows the draws share was not counted, so
-together they read at most 825 of each top's 1,372 windows and 108 of each
-slice's 121. The unit benches that were used while writing
+the slice of the present build (slice-13) more draws with ``--only drc
+--seed N`` passed too: seeds 11 and 12 (36 windows each). How many windows
+the draws share was not counted, so together they read at most 108 of the
+slice's 121. The tops of the present build (top-15, top-15-r2 and
+top-r3-9) were read only in their own sign-off's draw of 275 windows; the
+extra draws of seeds 11 and 13 passed on the tops of the earlier layout
+(top-14, top-14-r2, top-r3-6) and were not run again. The unit benches that were used while writing
 the RTL are not part of the repository.
 
 Flat timing in ``shift`` read the kit's clock-gate Liberty up to release

@@ -1,6 +1,46 @@
 Release 1.2: ``make signoff`` from an empty build folder
 =========================================================
 
+Release 1.2 needs one ``make signoff`` (``scripts/signoff.sh``, 38 steps)
+that passes from an empty build folder. No such run has passed yet. Two
+runs are recorded here, the later first.
+
+Run on b0f744a, stopped
+-----------------------
+
+``make signoff`` ran on commit b0f744a (node 0's present busy level) in a
+fresh clone with ``build/`` a link to an empty folder and an environment of
+PATH, FLOW_HOME and PYTHON_EXE only. It started at 00:43:10 UTC on
+2026-12-26 and was stopped at 02:43:48, during the top's routed ECO passes,
+because revision 3's top on the same commit had already been seen to miss
+setup. That top, made by ``make top-r3`` from the same slice and top in the
+main build folder (run top-r3-7), read -12.6 ps at SS on the south
+finalizer's ``result[0]`` at its own probe, so the run's revision 3
+sign-off would have failed. The spare choice was changed in b93d696
+(runs/revision3-eco.rst, "top-r3-7 to top-r3-9").
+
+Steps with a verdict when it was stopped (``build/signoff_run/*.result``):
+
+.. code-block:: text
+
+   PASS slice_flow (3065 s)
+   PASS slice_r2_flow (507 s)
+   PASS revision3_cross_check (219 s)
+   PASS revision3_cross_check_bad (216 s)
+   PASS revision3_mutants (240 s)
+   PASS revision3_mutants_bad (209 s)
+   PASS revision3_xcheck (20 s)
+   PASS revision3_xcheck_bad (16 s)
+   PASS slice_signoff (777 s)
+   PASS slice_r2_signoff (743 s)
+
+The slice's 37 reports and the first 26 of the top's equal those of the
+main build folder byte for byte, so both slice sign-offs stand for the
+slice of this build.
+
+Run on f042647
+--------------
+
 ``make signoff`` (``scripts/signoff.sh``, 38 steps) ran on commit f042647,
 which holds the figures that the ``--record`` sign-off of run top-r3-3
 wrote in runs/signoff.csv for revision 3, in a fresh clone of the
@@ -73,7 +113,7 @@ Steps with a verdict (``build/signoff_run/*.result``):
    PASS handoff (1195 s)
 
 Sign-off
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -98,7 +138,7 @@ five threads each. Revision 3's figures equal those of its ``--record``
 run on run top-r3-3.
 
 Repetition of the builds
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every stage repeated the build that it rebuilt. The slice's 37 reports,
 the top's 41 and revision 2's top's 12 equal those of the main build
@@ -108,7 +148,7 @@ top-r3-3's: its route stage again ended ``pass 3 clean`` with the same
 three keep-outs and 0 router markers.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Flat timing passed its ten checks for revisions 1 and 2 and rejected its
 bad input; the scan shift, floorplan and measure checks passed and rejected

@@ -491,12 +491,7 @@ node 0 byte bit 1/D        +1,924.0 / +80.6 ps    +1,897.3 / +53.8 ps
 
 The south finalizer's ``result[0]`` keeps +1.9 ps of setup at SS, through
 two spares of ``north_1`` that lie 7 to 15 um from their anchors, as in
-top-r3-4. The pictures ``runs/pictures/lmu_top_r3_routed.png``,
-``lmu_top_r3_output_stages.png`` and ``lmu_top_r3_node0.png`` are from this
-run; the last shows node 0's spares with the kept net, revision 2's wire
-from x = 70 um and the stub at its east end.
-
-.. image:: pictures/lmu_top_r3_node0.png
+top-r3-4.
 
 The project's own checks of top-r3-6, each by its make target on the main
 build folder:
@@ -545,3 +540,62 @@ the setup slack and the wire length moved):
 Setup at SS is +1.9 ps, on the south finalizer's new bit 0, and hold at FF
 +12.5 ps. Static IR drop is 1.19% on VDD and 1.30% on VSS against the
 top's 2%, and power 254.63 mW with the slices counted, as in top-r3-4.
+
+top-r3-7 to top-r3-9: the layout of the RTL of b0f744a
+-------------------------------------------------------
+
+Node 0's busy level changed in the RTL of b0f744a, so the top of revisions
+1 and 2 was laid out again (top-15, top-15-r2; runs/core-reset-configuration.rst)
+and revision 3 was made again on top-15-r2 by ``make top-r3``.
+
+top-r3-7 (flow of b0f744a) routed clean in one pass, but the top's own
+probe read -12.6 ps of setup at SS on the south finalizer's ``result[0]``.
+The north patch had taken both NAND2s of the skew cluster beside the two
+output stages, the south bit 0's NAND2 went to the column cluster 18 um
+east, and its inverter to an XNOR2 in the skew cluster, so the path from
+the finalizer's own bit 0 ran out to the column cluster and back to a
+register that stands one cell away from its driver:
+
+.. code-block:: text
+
+   _25019_/Y (AOI21x1) at 1169.5 ps
+   spare_skew_2_xnor2_11/Y      26.8 ps
+   spare_columns_4_nand2_1/Y    38.5 ps (3.7 fF of wire in front of it)
+   south_result[0]_reg/D        1239.6 ps, slack -12.6 ps
+
+The spare choice was changed in two steps (flow/revision3_eco.tcl):
+
+- top-r3-8: the gates of bit 0's path (``result0_n``, ``result0``) of both
+  finalizers take their spares before every other gate, and a gate's
+  anchors also count the placed gates that it drives. Both bit 0 paths then
+  sat in the skew cluster, but the underflow NAND2s went to clusters 20 and
+  25 um away, and the finalizers' ``clear`` term, which arrives as late as
+  bit 0 (1134 ps behind a fanout of 9), became the worst path: +4.7 ps
+  north, +11.1 ps south. Not kept.
+- top-r3-9: an OAI21 with A2 or an AOI21 with B on the cluster's tie net
+  stands in for a NAND2, counted 5 um farther as the XNOR2 that stands in
+  for an inverter. Both underflow terms then found a stand-in in the skew
+  cluster, and all six gates of the two bit 0 paths lie within 3 um of
+  each other, 8 um from the registers.
+
+=====================  ======================  =================  ===================
+endpoint, SS / FF      revision 2 (top-15-r2)  top-r3-7           top-r3-9
+=====================  ======================  =================  ===================
+north ``result[0]``/D  +90.7 / +48.2 ps        +31.3 / +44.5 ps   +27.1 / +54.8 ps
+north ``result[7]``/D  +104.4 / +28.6 ps       +661.8 / +42.3 ps  +597.5 / +71.2 ps
+south ``result[0]``/D  +92.9 / +42.1 ps        -12.6 / +45.6 ps   +27.6 / +36.3 ps
+south ``result[7]``/D  +109.1 / +25.5 ps       +654.4 / +46.3 ps  +678.4 / +35.4 ps
+node 0 byte bit 0/D    +1,909.7 / +78.1 ps     not kept           +1,876.7 / +53.0 ps
+node 0 byte bit 1/D    +1,906.0 / +80.4 ps     not kept           +1,878.7 / +57.5 ps
+=====================  ======================  =================  ===================
+
+top-r3-9 uses 17 spares, as before, and changes 36 nets; no net kept a wire
+above M4. Its route took 4 passes: pass 1 left one marker that freed a held
+net, pass 2's check freed another, pass 3 was clean for the router but the
+kit's deck found one new M1.S.6 marker beside the skew cluster, which became
+a V1 keep-out, and pass 4 was clean. The pictures
+``runs/pictures/lmu_top_r3_routed.png``, ``lmu_top_r3_output_stages.png``
+and ``lmu_top_r3_node0.png`` are from this run. The second shows the
+changed nets of both output stages, and the last node 0's spares.
+
+.. image:: pictures/lmu_top_r3_output_stages.png

@@ -63,16 +63,16 @@ lmu_top_r2,timed_endpoints,23986
 lmu_top_r2,wire_length_um,434716
 lmu_top_r3,bench_lane_products_per_cycle,4
 lmu_top_r3,bench_result_latency_cycles,16
-lmu_top_r3,cell_area_um2,4375.95
+lmu_top_r3,cell_area_um2,4380.4
 lmu_top_r3,core_area_um2,129906
 lmu_top_r3,die_area_um2,131533
 lmu_top_r3,excepted_endpoints,160
 lmu_top_r3,exceptions,18
-lmu_top_r3,hold_slack_ns,0.012478
+lmu_top_r3,hold_slack_ns,0.009592
 lmu_top_r3,max_delays_ns,15.8695
 lmu_top_r3,period_ns,0.8695
-lmu_top_r3,power_mw,254.632
-lmu_top_r3,setup_slack_ns,0.001894
-lmu_top_r3,synth_cells,22206
+lmu_top_r3,power_mw,254.648
+lmu_top_r3,setup_slack_ns,0.015138
+lmu_top_r3,synth_cells,22213
 lmu_top_r3,timed_endpoints,23986
-lmu_top_r3,wire_length_um,434865
+lmu_top_r3,wire_length_um,431734

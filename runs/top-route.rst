@@ -409,7 +409,7 @@ confirm. The pass took 3,146 s at 8 threads beside other runs, the first
 
 .. image:: pictures/lmu_top_routed.png
 
-The routed top of top-8 (``make top``, flow/top_picture.tcl): placement
+The routed top of top-15 (``make top``, flow/top_picture.tcl): placement
 density in the spine, the slices by their abstracts.
 
 .. image:: pictures/top-clock-tree-routed.png
