@@ -5,12 +5,12 @@ The LMU is delivered as one hard block, ``lmu_top``, with its eight slices
 already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
 "LMU interface". Every figure here comes from the build of all three
-revisions on the RTL of 44dfee8 (runs top-14, top-14-r2 and top-r3-6, on
+revisions on the RTL of b0f744a (runs top-15, top-15-r2 and top-r3-9, on
 slice-13). In that build every level of the three revisions passes
-sign-off. No ``make signoff`` run from an empty build folder has been made
-on this RTL, so the block is not signed off as a release, and the last
-release, 1.1, predates it. The figures that rest on estimates are marked
-so.
+sign-off. No ``make signoff`` run from an empty build folder has passed on
+this RTL (the one on b0f744a was stopped, see the run record "Release
+1.2"), so the block is not signed off as a release, and the last release,
+1.1, predates it. The figures that rest on estimates are marked so.
 
 Clocks and resets
 -----------------
@@ -31,10 +31,10 @@ activation buffer and the router on the tile's clock root. Inside a slice
 the tree takes 242.0 ps at SS to the latest sink, with 46.2 ps of skew
 (slice-13, alone in flat timing). At the top a trunk and a symmetric spine
 reach all eight slice ``clk`` pins, and the top's own registers are delayed
-to the slices' internal insertion. On the routed top (top-14, flat timing
-of both levels by ``scripts/flat_sta.tcl``) the insertion is 415.9 ps at
-SS, 318.1 ps at TT and 265.1 ps at FF, with a skew of 57.0 ps at SS over
-every flip-flop and SRAM; the slice ``clk`` pins lie within 7.1 ps of each
+to the slices' internal insertion. On the routed top (top-15, flat timing
+of both levels by ``scripts/flat_sta.tcl``) the insertion is 410.0 ps at
+SS, 315.7 ps at TT and 262.9 ps at FF, with a skew of 48.4 ps at SS over
+every flip-flop and SRAM; the slice ``clk`` pins lie within 2.0 ps of each
 other at SS. Revisions 2 and 3 keep both trees as they are.
 
 Bring-up
@@ -44,7 +44,8 @@ Bring-up
 2. Write LENGTH (beats minus one, 31 to 255) and SCALE through node 0.
 3. Release ``rst_n``. The core takes the ring's configuration by itself, and
    ``act_ready`` rises once it holds the values that LENGTH and SCALE hold.
-   TAKEN counts each configuration taken.
+   TAKEN counts each configuration taken, and already holds its final count
+   when ``act_ready`` rises.
 4. Load the weights over the weight port (2,048 words fill every SRAM).
 5. Stream activations. Each group of LENGTH + 1 beats is one dot product, and
    its 24 result beats leave on the result port.
@@ -106,8 +107,8 @@ Pin map
 The die of ``lmu_top`` is 482.814 x 272.430 um. Its pins lie on the edges
 below, with x counted from the west edge and y from the south edge. The
 table was written by ``make pin-map`` (``scripts/pin_map.tcl``) on the
-final database of top-8, and the final databases of runs top-13 and top-14
-gave the same table. Revisions 2 and 3 keep every pin.
+final database of top-8, and the final databases of runs top-13, top-14 and
+top-15 gave the same table. Revisions 2 and 3 keep every pin.
 
 ==================  ======  ====  =====  ======  ========================
 port                dir     bits  edge   layers  span along the edge, um
@@ -220,15 +221,15 @@ as the timer propagates it, and no latency is assumed.
 three corners at once, and the file names that one. Its header and
 ``sdc/reference_pins.txt`` give the pin and its offset from the mean at each
 corner, for the build that the folder was written from. Those of the
-build above (revision 1's hand-off of slice-13 and top-14):
+build above (revision 1's hand-off of slice-13 and top-15):
 
 =========  ==========  ==============================================  =============  =============  =============
 level      clock       reference pin                                   SS             TT             FF
 =========  ==========  ==============================================  =============  =============  =============
 lmu_slice  clk         ``g_lane[1].u_lane.product_low[1][6]_reg/CLK``  224.5, -0.35   163.3, +0.18   129.4, +0.30
 lmu_slice  ring_clk    ``u_sat_status.held_mask[3]_reg/CLK``           73.1, -0.02    51.8, -0.03    40.3, -0.04
-lmu_top    clk         ``g_column[2].north_through_data[50]_reg/CLK``  392.5, -0.15   297.1, -0.08   243.2, -0.05
-lmu_top    ring_clk    ``u_config_node.scale[5]_reg/CLK``              278.4, +0.49   217.1, +0.18   182.7, -0.05
+lmu_top    clk         ``column_write_data[176]_reg/CLK``              390.4, -0.03   295.8, +0.07   242.2, +0.04
+lmu_top    ring_clk    ``ring_link[66]_reg/CLK``                       279.2, +1.46   217.9, +0.89   183.4, +0.51
 =========  ==========  ==============================================  =============  =============  =============
 
 Each cell is the mean arrival, counted from the level's clock port, and the
@@ -240,14 +241,14 @@ offsets and by the difference of their early-to-late spreads.
 hand-off netlist, Liberty and parasitics, and holds each port's worst setup
 and hold slack to the project's own timing of the same database within
 2.5 ps. On revision 1 of the build above, 0 of its 84 checks failed, and
-the largest difference read 0.4 ps in the slice and 0.5 ps in the top (as
-the check prints them, to 0.1 ps).
+the largest difference read 0.41 ps in the slice and 0.65 ps in the top.
+Revisions 2 and 3 also failed none of their 84 checks each.
 
 At the tile, the budgets assume that the activation buffer and the router
 take their clock edge when the block's reference register does. The edge
 reaches the block's ``clk`` pin first and the reference register of
-``lmu_top`` 392.5 ps later at SS, 297.1 ps at TT and 243.2 ps at FF (for
-``ring_clk``, 278.4, 217.1 and 182.7 ps). The tile's clock root must
+``lmu_top`` 390.4 ps later at SS, 295.8 ps at TT and 242.2 ps at FF (for
+``ring_clk``, 279.2, 217.9 and 183.4 ps). The tile's clock root must
 therefore reach those registers outside the block that much after it
 reaches ``clk``. A root that differs moves every budget by the difference.
 For example, a root that reaches them 10 ps earlier gives every input of the
@@ -272,5 +273,5 @@ gate. The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, and chain
 elements long: 2,054 to 2,057 flip-flops and up to two lockup latches
 (32,911 in all: 32,893 flip-flops, the 72 spare flip-flops among them, and
 18 lockup latches); the slice's part is 1,744 elements of
-chain 0 and 1,747 of chain 1. These are the figures of run top-14. The flow
+chain 0 and 1,747 of chain 1. These are the figures of run top-15. The flow
 lists each chain's order in ``build/lmu_top/reports/scan_chains.txt``.

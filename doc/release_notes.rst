@@ -9,24 +9,26 @@ named below hold the tools' own lines.
 Release 1.2 (not yet released)
 ------------------------------
 
-Release 1.2 mends the configuration after a core reset in every revision:
+Release 1.2 mends the configuration after a core reset in every revision.
 ``act_ready`` now stays low until the core holds the values that LENGTH
 and SCALE hold, so a write made during the reset is used by the first dot
-product (doc/interface.rst, "Resets"; RTL of 44dfee8, the one change after
-the RTL freeze). Every revision's top is laid out again from it. It also
-adds revision 3, a metal-only functional change on revision 2's top with
-the spare cells: an underflow of a nonzero total returns ``{s, 1}`` (0x01
-or 0x81) instead of 0x00, and register 4 of ring node 0 is REVISION and
-reads 3 (doc/spec.rst, "Revisions"). The RTL, model and testbench changes
-of revision 3 are patches under ``eco/revision3/``, applied to copies in the
+product, and until node 0 has seen the core loaded and idle, so TAKEN
+already counts every take when ``act_ready`` rises (doc/interface.rst,
+"Resets"; RTL of 44dfee8 and b0f744a, the two changes after the RTL
+freeze). Every revision's top is laid out again from it. It also adds
+revision 3, a metal-only functional change on revision 2's top with the
+spare cells: an underflow of a nonzero total returns ``{s, 1}`` (0x01 or
+0x81) instead of 0x00, and register 4 of ring node 0 is REVISION and reads
+3 (doc/spec.rst, "Revisions"). The RTL, model and testbench changes of
+revision 3 are patches under ``eco/revision3/``, applied to copies in the
 build folder.
 
-It has no commit yet. On the build of runs top-14, top-14-r2 (flow of
-fcab5a9) and top-r3-6 (flow of 4b2fa38), every level of the three
-revisions passes sign-off, the three tops with ``--record``, and the
-project's own checks of revision 3 pass, its windows DRC among them. The
+It has no commit yet. On the build of runs top-15, top-15-r2 and top-r3-9
+(flow of fc04bd9, on slice-13), every level of the three revisions passes
+sign-off, and the project's own checks of the three revisions pass. The
 release needs one ``make signoff`` run from an empty build folder that
-passes. The last such run, on commit f042647 with the RTL before the mend,
+passes. The run on b0f744a was stopped after 10 passing steps, since
+revision 3's top on that commit missed setup, and the one on f042647
 failed two of its 38 steps (runs/release-1.2.rst).
 
 Release 1.1

@@ -770,9 +770,13 @@ drain-to-finalizer wire of the placed top, 11.6 ps at 909 ps) and the reset
 guard of the slice's two assertions (they fired before the first reset in the
 top's gate-level simulation, which starts from arbitrary states).
 
-One change has been made after the freeze, at commit 44dfee8, for a bring-up
-in which the first dot products after a core reset were framed with the
-configuration that the ring had offered before a later write (see
-"Configuration crossing"). It touches only the top's node 0, the core side
-of the crossing and the sequencer, and every revision was laid out again
-from it.
+Two changes have been made after the freeze, both to the configuration
+crossing (see "Configuration crossing"), and every revision was laid out
+again after each. Commit 44dfee8 holds ``act_ready`` after a core reset
+until node 0's busy level falls, for a bring-up in which the first dot
+products were framed with the configuration that the ring had offered
+before a later write. It touches only the top's node 0, the core side of
+the crossing and the sequencer. Commit b0f744a adds the core's side to
+node 0's busy level, for short core resets in a row after which a take
+followed the rise of ``act_ready``. It touches only one flip-flop's input
+in node 0.

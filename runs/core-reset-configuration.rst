@@ -85,3 +85,94 @@ Each check of ``signoff run signoff/lmu_top.toml --record`` and
 slice's two configurations, the flat timing of revisions 1 and 2 (10 of 10
 each), the scan shift through all 16 chains, the floorplan and measure
 checks with their bad inputs, and the four-state checks.
+
+Short core resets in a row
+--------------------------
+
+The busy level above was made of node 0's own offer, load and request. Node
+0 sees the core through two-stage synchronisers, so after short core
+resets in a row it can work on an old picture of the core. In the failing
+case, a SCALE write enters node 0 and ``rst_n`` is pulsed low five times,
+4 to 8 cycles each. About 55 ns after the write, node 0 sees an acknowledge
+that the core gave before its last reset and ends its request (TAKEN
+counts). At the next ``ring_clk`` edge it sees that reset's ``cfg_loaded``
+low and offers its registers again. ``cfg_busy`` is low for exactly the
+one cycle between, the core has meanwhile taken the word again and raises
+``act_ready``, and the late offer is taken at the first boundary: TAKEN
+moves after ``act_ready`` has risen, and that boundary loses a cycle. The
+values used were right, but software that waits for TAKEN to move after a
+write could take this late take for its own.
+
+The mend (commit b0f744a) adds the core's side to the level:
+``cfg_busy <= offer || loading || cfg_req || core_seen || !core_loaded``.
+The acknowledge needs no term, since the core never raises it without its
+copy of the request. The specification's "Configuration crossing" gives
+the argument that no take follows the rise of ``act_ready``, and the one
+case that it leaves out (a sample of node 0 that resolves the core's bits
+differently on the edge of a reset).
+
+The bench's new run ``short_resets`` (commit aad95c7) plays 16 rounds of
+two to five short resets while a LENGTH or SCALE write crosses, reads TAKEN
+as ``act_ready`` rises and once settled, and checks the next dot products
+for length and scale. On the RTL before the mend it failed at all three
+seeds (``signoff run signoff/lmu_top.toml --only lock,design,bench``, bench
+13 of 16):
+
+.. code-block:: text
+
+   short_resets, seed 10, round 2 (LENGTH 33, 2 pulses: low 5 high 6 low 4):
+   ERROR cycle 3511 time 3194555: act_ready low between dot products after it rose from a core reset, with no write since
+   ERROR cycle 3857 time 3509960: TAKEN 11 as act_ready rose, 12 once settled, with no write since
+
+With the mend, bench 16 of 16, coverage (lines 446 of 446, branches 188 of
+189) and mutants (30 of 30, 20 of 20) pass, and the eight listed mutants of
+the level are caught (``tests/cases/config_busy_mutants.txt``). From
+``rst_n`` rising, ``act_ready`` is now first high at edge 74 in the
+bring-up, at edge 75 after a core reset with a LENGTH write and at edge 63
+after a two-cycle core reset with no write (edges 63, 64 and 51 before).
+
+The mend changes one flip-flop's input in node 0 and adds no flip-flop, so
+the slice (slice-13) stays as it was, and the top of every revision was
+laid out again from synthesis in the main build folder: top-15 (``make
+top``), top-15-r2 (``make top-r2``) and revision 3 on top-15-r2 (``make
+top-r3``). Revision 3's first try on the new layout, top-r3-7, missed setup
+by 12.6 ps on the south finalizer's new bit 0, and the spare choice was
+changed for top-r3-9 (runs/revision3-eco.rst, "top-r3-7 to top-r3-9").
+
+==============================  =======================  =======================
+figure                          top-14 (RTL of 44dfee8)  top-15 (RTL of b0f744a)
+==============================  =======================  =======================
+top cells (spares included)     30,856                   30,926
+flip-flops in the scan chains   32,893                   32,893
+r1 flow setup SS / hold SS      +16.0 / +31.6 ps         +18.1 / +34.3 ps
+r2 changed cells                90 (0.29%)               120 (0.39%)
+r2 sign-off setup SS / hold FF  +15.1 / +12.5 ps         +15.1 / +9.6 ps
+r3 sign-off setup SS / hold FF  +1.9 / +12.5 ps          +15.1 / +9.6 ps
+r1 flat setup SS / hold FF      +16.0 / +5.9 ps          +16.0 / +12.3 ps
+r2 flat setup SS                +0.4 ps                  +7.1 ps
+insertion / skew (flat, SS)     415.9 / 57.0 ps          410.0 / 48.4 ps
+==============================  =======================  =======================
+
+Sign-off of this build, each by ``signoff run`` on the main build folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS lmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lmu_slice_r2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lmu_top_r2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS lmu_top_r3: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``lmu_top_r2`` and ``lmu_top_r3`` ran with ``--record``, since revision 2's
+changed cells moved from 0.29% to 0.39% and revision 3's setup slack from
++1.9 to +15.1 ps; ``lmu_top`` passed ``record`` against its earlier rows.
+The first runs of ``lmu_top`` and ``lmu_top_r2`` on this build failed
+``levels``, because the slices' sign-off reports in the build folder
+predated the RTL change (they name ``rtl/lmu_config_node.sv`` among their
+inputs), so both slices were signed off again and both tops run again. A
+first run of ``lmu_top`` beside the other two tops and the own scripts was
+stopped by the kernel when the machine ran out of memory, and
+``make signoff`` now runs the own scripts in one lane. The own scripts all
+passed on this build: flat timing of each revision (10 of 10 each), scan
+shift, floorplan, measure, mask list, windows DRC, hand-off and the
+hand-off SDC check, each with its bad input where it has one.

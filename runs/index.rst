@@ -718,6 +718,78 @@ specification's) and, after the slash, the placed or routed one.
      - 30,856
      - not measured
      - revision3-eco.rst
+   * - top-15
+     - lmu_top from the RTL of b0f744a (node 0's busy level) on slice-13;
+       the third routed pass found no pin over the slew limit; SIGNOFF
+       PASS (30 checks); flat timing 10 of 10
+     - GDS
+     - +18.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 4,380
+     - 30,926
+     - not measured
+     - core-reset-configuration.rst
+   * - top-15-r2
+     - revision 2 on top-15 at 869.5 ps (120 swaps, 0.39%); SIGNOFF
+       PASS (30 checks, ``--record``); flat timing 10 of 10, setup +7.1 ps
+     - GDS
+     - +15.1 (869.5 ps)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 4,380
+     - 30,926
+     - not measured
+     - revision2-top.rst, core-reset-configuration.rst
+   * - top-r3-7
+     - revision 3 on top-15-r2 (flow of b0f744a): route clean in one
+       pass, but the south finalizer's bit 0 at -12.6 ps at the top's
+       probe (its gates in two clusters 18 um apart); not signed off, not
+       kept
+     - GDS
+     - -12.6 (869.5 ps, probe)
+     - not run
+     - +42.3 (FF, probe)
+     - 0
+     - 0
+     - 4,380
+     - 30,926
+     - not measured
+     - revision3-eco.rst
+   * - top-r3-8
+     - as top-r3-7 with bit 0's gates placed first; the underflow NAND2s
+       20 and 25 um away, probe +4.7 ps north and +11.1 ps south; not
+       signed off, not kept
+     - GDS
+     - +4.7 (869.5 ps, probe)
+     - not run
+     - +37.2 (FF, probe)
+     - 0
+     - 0
+     - 4,380
+     - 30,926
+     - not measured
+     - revision3-eco.rst
+   * - top-r3-9
+     - as top-r3-8 with OAI21 and AOI21 stand-ins for NAND2 (flow of
+       b93d696): all six bit 0 gates in the skew cluster, route clean in 4
+       passes (one kit-deck marker made a keep-out); mask list M1 to M4,
+       V1 to V3; SIGNOFF PASS (30 checks, ``--record``); windows DRC no
+       new marker; flat timing 10 of 10
+     - GDS
+     - +15.1 (869.5 ps)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 4,380
+     - 30,926
+     - not measured
+     - revision3-eco.rst
 
 Records of measurements and probes on the databases above, with no run of
 the flow of their own:

@@ -47,20 +47,20 @@ lmu_top,timed_endpoints,23986
 lmu_top,wire_length_um,434716
 lmu_top_r2,bench_lane_products_per_cycle,4
 lmu_top_r2,bench_result_latency_cycles,16
-lmu_top_r2,cell_area_um2,4375.95
-lmu_top_r2,changed_cells_pct,0.291677
+lmu_top_r2,cell_area_um2,4380.4
+lmu_top_r2,changed_cells_pct,0.388023
 lmu_top_r2,core_area_um2,129906
 lmu_top_r2,die_area_um2,131533
 lmu_top_r2,excepted_endpoints,160
 lmu_top_r2,exceptions,18
-lmu_top_r2,hold_slack_ns,0.012478
+lmu_top_r2,hold_slack_ns,0.009592
 lmu_top_r2,max_delays_ns,15.8695
 lmu_top_r2,period_ns,0.8695
-lmu_top_r2,power_mw,254.63
-lmu_top_r2,setup_slack_ns,0.015149
-lmu_top_r2,synth_cells,22114
+lmu_top_r2,power_mw,254.646
+lmu_top_r2,setup_slack_ns,0.015141
+lmu_top_r2,synth_cells,22016
 lmu_top_r2,timed_endpoints,23986
-lmu_top_r2,wire_length_um,434716
+lmu_top_r2,wire_length_um,431501
 lmu_top_r3,bench_lane_products_per_cycle,4
 lmu_top_r3,bench_result_latency_cycles,16
 lmu_top_r3,cell_area_um2,4380.4
