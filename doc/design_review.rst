@@ -119,9 +119,10 @@ testbench are named ``lmu_tb`` with their ``+test`` argument.
        is reloaded, so the first dot product is framed with the reset value.
      - medium
      - ``act_ready`` stays low after a core reset until the core has taken the
-       ring's held configuration and node 0's busy level, which also holds
-       while node 0 sees the core unloaded or still seeing a request, has
-       fallen (specification, "Configuration crossing").
+       ring's held configuration and node 0's busy level has fallen. The
+       level also holds while node 0 sees the core unloaded or still seeing a
+       request, and falls only after two ``ring_clk`` edges at rest in a row
+       (specification, "Configuration crossing").
      - ``lmu_tb +test=core_reset``: ``act_valid`` high in the first cycle after
        the reset, with a non-default length. ``lmu_tb +test=short_resets``:
        two to five short core resets while a write crosses, TAKEN read as

@@ -273,11 +273,12 @@ first cycles after     ``wgt_ready`` rises at the first edge after the reset
                        including any written during the core reset. The core
                        takes every configuration that the ring offers in turn,
                        and ``act_ready`` rises once STATUS[1] has fallen and
-                       node 0 has seen the core loaded and idle, so TAKEN
-                       already counts every take when it rises, and no take
-                       follows without a new write (about 14 ``ring_clk``
-                       cycles after ``rst_n`` rises when a write was made
-                       during the reset). A ring reset before that
+                       node 0 has seen the core loaded and idle at two
+                       ``ring_clk`` edges in a row, so TAKEN already counts
+                       every take when it rises, and no take follows without
+                       a new write (about 15 ``ring_clk`` cycles after
+                       ``rst_n`` rises when a write was made during the
+                       reset). A ring reset before that
                        point returns LENGTH and SCALE to their defaults, and the
                        first dot product then uses the defaults. The weights
                        are kept.

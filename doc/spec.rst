@@ -330,16 +330,15 @@ and for ``cfg_seen`` and ``cfg_ack`` to read low, before it loads the defaults.
 The core therefore never samples a word that is changing, even when it still
 sees the old request for two cycles after the reset.
 
-Node 0 also drives ``cfg_busy``, which the core synchronises in two stages. It
-is high while node 0 has an offer, a load or a request in progress (STATUS[1]),
-and also until node 0 sees the core's side at rest with a word loaded, that is
-``cfg_seen`` low and ``cfg_loaded`` high through node 0's synchronisers. The
-core's ``cfg_ack`` is never high while its ``cfg_seen`` is low, so the
-acknowledge needs no term of its own. The level is therefore high from before
-each request until node 0 has seen the core's copy of the request fall, and
-whenever node 0 sees a core that holds no word. After a core reset
-``act_ready`` stays low until the core has taken a word and then reads
-``cfg_busy`` low.
+Node 0 also drives ``cfg_busy``, which the core synchronises in two stages.
+Node 0 counts the crossing at rest at a ``ring_clk`` edge when it has no offer,
+load or request in progress (STATUS[1] low) and sees the core's side with a
+word loaded and no request, that is ``cfg_seen`` low and ``cfg_loaded`` high
+through its synchronisers. ``cfg_busy`` falls only after the crossing has been
+at rest at two edges in a row, and rises at the first edge that is not at rest.
+The core's ``cfg_ack`` is never high while its ``cfg_seen`` is low, so the
+acknowledge needs no term of its own. After a core reset ``act_ready`` stays
+low until the core has taken a word and then reads ``cfg_busy`` low.
 
 Node 0 sees the core two ``ring_clk`` cycles late, and that is why the core's
 side is part of the level. After short core resets in a row, node 0 can end its
@@ -347,24 +346,34 @@ request on an acknowledge that the core gave before its last reset, and only
 one cycle later see ``cfg_loaded`` low and offer its registers again. A level
 made of node 0's own state would fall for that one cycle, and the core, which
 has taken the word again after the reset, would raise ``act_ready`` with one
-take still to come. With the core's side in the level it stays high through
-that cycle. For the level to fall, node 0 must have ended its request at least
-a cycle earlier and must then see the core loaded and no longer seeing the
-request. A core reset after that sample can be followed by a take only while
-the core still sees the request, and it no longer does. So ``act_ready`` rises
-only after the last take, TAKEN already counts every take when it rises, and no
-take follows unless a new write is made. A write to the length or the scale
-during a core reset is taken before the first beat, and the first dot product
-after the reset uses the values that the ring's registers hold.
+take still to come.
 
-The argument assumes that each sample of node 0 shows the core's bits as they
-stood at one instant. A sample taken on the very core edge at which a reset
-clears them can resolve the bits differently and show rest for one cycle
-(``cfg_seen`` already low, ``cfg_loaded`` still high). The late take then needs
-that resolution and also a reset that spans the next ``ring_clk`` edge and ends
-while the core still sees the request. The design does not guard against this
-combination, and RTL simulation, which changes the bits together, cannot
-produce it.
+The second edge is needed because node 0 synchronises the core's three bits
+one by one. A sample taken on the core edge at which a reset clears them can
+resolve each bit to its old or its new value, and can show rest that never
+happened (``cfg_seen`` already low, ``cfg_loaded`` still high). Each bit
+settles by the next edge, so that sample shows ``cfg_loaded`` low.
+
+The level therefore falls only in one of two cases.
+
+* The core's last reset came before the first of the two samples. Both show
+  ``cfg_loaded`` high, so the core has taken a word since that reset, and
+  every later sample shows it high until the next reset. Node 0 therefore
+  makes no offer of its own accord.
+* The reset came at or after the first sample. The core can take after a
+  reset only while it still sees a request, and it sees node 0's request at
+  most three ``clk`` cycles late. Node 0 has had no request for the two cycles
+  before the level falls and can raise none for two cycles after, and a reset
+  lasts at least two ``clk`` cycles, so the core comes out of the reset with no
+  request to take. Its ``cfg_loaded`` stays low, and it raises ``act_ready``
+  only after node 0 has offered, loaded and requested again and the level has
+  fallen once more.
+
+So ``act_ready`` rises only after the last take, TAKEN already counts every
+take when it rises, and no take follows unless a new write is made. A write
+to the length or the scale during a core reset is taken before the first beat,
+and the first dot product after the reset uses the values that the ring's
+registers hold.
 
 Status and the saturation flags
 -------------------------------
@@ -770,7 +779,7 @@ drain-to-finalizer wire of the placed top, 11.6 ps at 909 ps) and the reset
 guard of the slice's two assertions (they fired before the first reset in the
 top's gate-level simulation, which starts from arbitrary states).
 
-Two changes have been made after the freeze, both to the configuration
+Three changes have been made after the freeze, all to the configuration
 crossing (see "Configuration crossing"), and every revision was laid out
 again after each. Commit 44dfee8 holds ``act_ready`` after a core reset
 until node 0's busy level falls, for a bring-up in which the first dot
@@ -778,5 +787,7 @@ products were framed with the configuration that the ring had offered
 before a later write. It touches only the top's node 0, the core side of
 the crossing and the sequencer. Commit b0f744a adds the core's side to
 node 0's busy level, for short core resets in a row after which a take
-followed the rise of ``act_ready``. It touches only one flip-flop's input
-in node 0.
+followed the rise of ``act_ready``. A later commit lets the level fall only
+after two edges at rest, for a synchroniser sample that resolves the core's
+bits differently as a reset clears them. Each of these two touches only
+node 0.

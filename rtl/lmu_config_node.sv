@@ -48,6 +48,8 @@ module lmu_config_node
   logic       idle;
   logic       load;
   logic       write_config;
+  logic       rest_now;
+  logic       rest_last;
 
   // Node 0
   lmu_ring_node u_ring_node (
@@ -151,18 +153,25 @@ module lmu_config_node
     end
   end
 
-  // Busy until node 0 has no offer, load or request in progress and sees the
-  // core loaded and no longer seeing a request. Node 0 sees the core two
-  // cycles late, so its own state alone could go idle between an acknowledge
-  // given before a core reset and the offer that the reset calls for. After a
-  // core reset the core waits for this level to fall before it raises
-  // act_ready. The acknowledge needs no term of its own, since the core only
-  // raises it with its copy of the request.
+  // Busy until node 0 has found the crossing at rest at two ring_clk edges in
+  // a row: no offer, load or request in progress, and the core seen loaded
+  // and no longer seeing a request. Node 0 sees the core two cycles late, so
+  // its own state alone could go idle between an acknowledge given before a
+  // core reset and the offer that the reset calls for. The three bits of the
+  // core are synchronised one by one, so a sample taken as a core reset
+  // clears them may show each bit before or after the reset; the sample one
+  // edge later shows the reset. After a core reset the core waits for this
+  // level to fall before it raises act_ready. The acknowledge needs no term
+  // of its own, since the core only raises it with its copy of the request.
+  assign rest_now = !(offer || loading || cfg_req || core_seen || !core_loaded);
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
+      rest_last <= 1'b0;
       cfg_busy <= 1'b1;
     end else begin
-      cfg_busy <= offer || loading || cfg_req || core_seen || !core_loaded;
+      rest_last <= rest_now;
+      cfg_busy <= !(rest_now && rest_last);
     end
   end
 

@@ -39,6 +39,9 @@ four_state_group() {
   wait
   step router_markers tclsh tests/cases/router_markers.tcl
   step revision3_keepouts python3 tests/cases/revision3_keepouts.py
+
+  # Node 0's busy level with synchronisers that may resolve a change one edge late
+  step late_sync python3 scripts/late_sync.py --jobs 4
 }
 
 # Each revision's bench on the other's RTL must fail, and every mutant of the
@@ -77,7 +80,7 @@ passed=0
 failed=0
 for name in revision3_sources model model_revision3 signoff_top_function signoff_top_r3_function \
             signoff_slice_function xcheck xcheck_bad xcheck_revision3 xcheck_revision3_bad router_markers revision3_keepouts \
-            revision3_cross_check revision3_mutants config_busy_mutants slice_flow signoff_slice_early floorplan_check \
+            revision3_cross_check revision3_mutants config_busy_mutants late_sync slice_flow signoff_slice_early floorplan_check \
             floorplan_check_bad top_synthesis signoff_top_early; do
   result=$(cat "$log_dir/$name.result" 2>/dev/null || echo "FAIL $name (no result)")
   echo "$result"

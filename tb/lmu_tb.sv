@@ -1583,6 +1583,7 @@ module lmu_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "short_resets": run_short_resets();
+      "single_reset": run_single_resets();
       "ring_reset": run_ring_reset();
       "extremes": run_extremes();
       "drain": run_drain();
@@ -2338,11 +2339,22 @@ module lmu_tb;
     end
   endtask
 
+  // One core reset of 4 to 8 cycles, 10 to 30 cycles after a SCALE write enters
+  task automatic run_single_resets();
+    startup();
+    load_weights(0, 128, 20, 100);
+    wait_writes();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      short_reset_round(round, round % 4 == 3, 1);
+    end
+  endtask
+
   // The pulses start a drawn delay after the write's data byte enters. Every pulse drops the beats offered
   // and offers three dot products on the new values afresh, since a beat taken between pulses is lost. TAKEN
   // is read as act_ready rises after the last pulse and again once the unit has settled, and the two must
   // agree.
-  task automatic short_reset_round(int round, bit stream);
+  task automatic short_reset_round(int round, bit stream, bit single = 0);
     logic [7:0] value;
     logic [7:0] ready_taken;
     int taken_before;
@@ -2363,7 +2375,11 @@ module lmu_tb;
     taken_before = int'(value);
 
     // The new value
-    register = below(2);
+    if (single) begin
+      register = 1;
+    end else begin
+      register = below(2);
+    end
     name = register == 0 ? "LENGTH" : "SCALE";
     written = register == 0 ? core_length : core_scale;
     while (written == (register == 0 ? core_length : core_scale)) begin
@@ -2393,7 +2409,11 @@ module lmu_tb;
       fail("bench: the write's data byte did not enter the ring");
       return;
     end
-    delay_ps = 500 + below(15000);
+    if (single) begin
+      delay_ps = (10 + below(21)) * int'(period_ps);
+    end else begin
+      delay_ps = 500 + below(15000);
+    end
     #(real'(last_data_ps + longint'(delay_ps) - longint'($realtime * 1000.0)) / 1000.0);
 
     // Pulses. A gap of zero cycles joins two pulses into one.
@@ -2402,7 +2422,11 @@ module lmu_tb;
     end else begin
       core_scale = written;
     end
-    pulses = 2 + below(4);
+    if (single) begin
+      pulses = 1;
+    end else begin
+      pulses = 2 + below(4);
+    end
     early_rises = 0;
     shape = "";
     /*verilator unroll_disable*/
@@ -2426,7 +2450,11 @@ module lmu_tb;
           push_dot(core_length);
         end
       end
-      low = 2 + below(7);
+      if (single) begin
+        low = 4 + below(5);
+      end else begin
+        low = 2 + below(7);
+      end
       wait_cycles(low);
       shape = {shape, $sformatf(" low %0d", low)};
     end
