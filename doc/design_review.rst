@@ -127,8 +127,12 @@ testbench are named ``lmu_tb`` with their ``+test`` argument.
        the reset, with a non-default length. ``lmu_tb +test=short_resets``:
        two to five short core resets while a write crosses, TAKEN read as
        ``act_ready`` rises equal to TAKEN once settled, and no lost cycle
-       after it. Every mutant of the busy level is caught
-       (``tests/cases/config_busy_mutants.txt``).
+       after it. ``single_reset`` and ``short_resets`` with synchronisers that
+       may resolve each bit of the crossing one edge late (CI step
+       ``late_sync``), which fail on the level without its two-edge filter.
+       Every mutant of the busy level that changes an output is caught
+       (``tests/cases/config_busy_mutants.txt`` and
+       ``config_busy_late_mutants.txt``).
    * - S3
      - Nothing starts a change of direction, so under back-to-back dot
        products a waiting weight write blocks its port for ever.

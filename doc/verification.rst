@@ -64,6 +64,11 @@ short_resets   16 rounds of two to five ``rst_n`` pulses in a row, each 2 to 8
                ``act_ready`` may not fall between dot products after it rises,
                and three dot products on the new value are checked (seeds 10,
                11 and 12, and 12 in revision 3)
+single_reset   as ``short_resets``, with one ``rst_n`` pulse of 4 to 8 cycles,
+               10 to 30 cycles after the data byte of a SCALE write enters
+               node 0. It runs in CI with the late-resolving synchroniser
+               model (see "Mutants of node 0's busy level"), not in
+               sign-off's bench
 =============  ===============================================================
 
 Every run also checks, in every cycle, that the two readies are never high
@@ -250,17 +255,40 @@ Mutants of node 0's busy level
 ------------------------------
 
 Sign-off's mutant draw does not reach node 0's busy level, which holds
-``act_ready`` after a core reset. Its mutants are listed in
-``tests/cases/config_busy_mutants.txt`` and run in CI (step
-``config_busy_mutants``, with ``scripts/revision3_bench.py mutants`` on
-revision 3's bench, whose lines of node 0 equal those of revisions 1 and 2).
-Each term stuck at 0, the loaded term inverted, the offer stuck at 1 and a
-reset value of 0 are caught. The acknowledge in place of the core's copy of
-the request is listed as equivalent, because the core's acknowledge is never
-high without that copy, and it survives. The copy of the request stuck at 0
-is caught by ``short_resets`` alone, in one round of one seed, so the margin
-for that term is thin. The bench runs each test at one ring clock phase,
-drawn from its seed, and the mutants were not run at other phases.
+``act_ready`` after a core reset. Its mutants run in CI in two lists.
+
+``tests/cases/config_busy_mutants.txt`` runs on revision 3's bench (step
+``config_busy_mutants``, with ``scripts/revision3_bench.py mutants``), whose
+lines of node 0 equal those of revisions 1 and 2. The offer and the request
+stuck at 0, the loaded term inverted, the offer stuck at 1 and the level's
+reset value of 0 are caught. The request stuck at 0 is caught by
+``short_resets`` alone. Three mutants are listed as equivalent and survive:
+the acknowledge in place of the core's copy of the request (the core's
+acknowledge is never high without that copy), the load stuck at 0 (a load
+lies between an offer and a request, so the rest condition cannot hold at
+the edge before it or after it), and a reset value of 1 for the filter's
+last sample (the ring reset sets the offer).
+
+``tests/cases/config_busy_late_mutants.txt`` runs on the bench built with
+``tb/models/lmu_sync_late.sv`` and ``tb/config_busy_check.sv`` (step
+``late_sync``, ``scripts/late_sync.py``). The model lets each bit of the
+configuration crossing's synchronisers resolve a change one edge late, each
+bit on its own, once a change, at a seeded draw of one in two. The checker
+holds node 0's busy level to its rule at every ``ring_clk`` edge. The step
+runs ``short_resets`` and ``single_reset`` for 60 seeds each on the RTL, and
+every run must pass. In the step the checker reports each of the five
+mutants first. Built without the checker, the bench alone failed the three
+mutants that take the filter out and the loaded term stuck at 0, but not
+the core's copy of the request stuck at 0 (200 runs). The specification's
+argument for the filter does not rest on that term. Without it the level
+falls while node 0 still sees the core's copy of the request, which by
+reasoning moves the rise of ``act_ready`` earlier but adds no take.
+
+The model is late only, never early, and is applied to the configuration
+crossing alone. Applied to the reset synchronisers too, it fails
+``core_reset`` on the exact edge at which the core leaves reset, which that
+test checks, so those keep plain timing. Each test draws one ring clock phase
+from its seed, and the clock ratio moves the phase from there.
 
 CI time
 -------
@@ -400,7 +428,8 @@ Functional patterns through the scan chains (capture), and any fault
 coverage figure, are not run.
 
 Mutants of node 0's busy level were run at one ring clock phase a test (see
-"Mutants of node 0's busy level").
+"Mutants of node 0's busy level"). The late-resolving synchroniser model is
+applied to the configuration crossing only.
 
 Sign-off's DRC reads a draw of windows in each run: 36 of the slice's 121
 and 275 of the top's 1,372. On the release databases we ran it again with

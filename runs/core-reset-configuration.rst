@@ -176,3 +176,63 @@ stopped by the kernel when the machine ran out of memory, and
 passed on this build: flat timing of each revision (10 of 10 each), scan
 shift, floorplan, measure, mask list, windows DRC, hand-off and the
 hand-off SDC check, each with its bad input where it has one.
+
+A synchroniser sample at a reset's edge
+---------------------------------------
+
+The argument for the level above assumed that each sample of node 0 shows
+the core's three bits as they stood at one instant. They are synchronised
+one by one, and ``rst_n`` and ``ring_clk`` are asynchronous, so a core reset
+can clear them on a ``clk`` edge inside the sampling window of node 0's first
+stages. Each flip-flop then resolves to the old or the new value on its own.
+With ``cfg_loaded`` resolving old (1) and ``cfg_seen`` and ``cfg_ack`` new
+(0), node 0 sees the core at rest with a word loaded, a state that never
+happened, and ``cfg_busy`` falls for one cycle. The core, which has taken the
+word again after the reset, raises ``act_ready``. One edge later node 0 sees
+``cfg_loaded`` low, offers its registers again, and the core takes them at
+the first boundary: TAKEN moves after ``act_ready`` has risen, as in the
+case above. RTL simulation with plain two-stage synchronisers changes the
+bits together and never shows it.
+
+The mend (commit 1ce9653) lets ``cfg_busy`` fall only once the rest
+condition has held at two ``ring_clk`` edges in a row (``rest_now`` and
+``rest_last``). Each bit settles by the next edge, so a sample that shows
+rest which never happened is followed by one that shows the reset. The
+specification's "Configuration crossing" gives the argument for both
+orders of the last reset and the two samples.
+
+To show the fault in simulation, ``tb/models/lmu_sync_late.sv`` replaces the
+synchroniser wrapper in a build of the bench. In the configuration
+crossing, each bit whose input changes may keep its old value for one more
+edge, drawn one in two from ``+late_seed``. The new run ``single_reset``
+plays 16 rounds of one core reset of 4 to 8 cycles, 10 to 30 cycles after a
+SCALE write enters node 0, with the checks of ``short_resets``.
+``scripts/late_sync.py`` builds the bench with the model and runs both tests
+(CI step ``late_sync``). Each seed runs 16 rounds:
+
+=====================================  ====================  ====================
+RTL                                    short_resets          single_reset
+=====================================  ====================  ====================
+before the mend (HEAD at e8c08fe)      12 of 100 seeds fail  15 of 100 seeds fail
+before the mend, as a mutant           23 of 200 fail        28 of 200 fail
+with the mend                          0 of 200 fail         0 of 200 fail
+=====================================  ====================  ====================
+
+Every failing run reports both errors of the case above, for example:
+
+.. code-block:: text
+
+   test=single_reset, seed=6, late_seed=6 (the filter taken out):
+   ERROR cycle 11489 time 10454535: act_ready low between dot products after it rose from a core reset, with no write since
+
+The plain bench (two-stage synchronisers) passes all 12 of sign-off's runs
+and 40 seeds of ``single_reset`` with the mend, and passed them without it.
+With the filter in place, three terms of the rest condition no longer
+change an output on the plain bench: the load (listed as equivalent, since a
+load lies between an offer and a request), the core's copy of the request
+and the loaded term. The loaded term stuck at 0 is caught with the late
+model. The copy of the request stuck at 0 survived 200 runs with the late
+model (the specification's argument does not rest on it), and is caught by
+``tb/config_busy_check.sv``, which holds the level to its rule at every
+edge in the same build. In the CI step the checker reports all five
+mutants of its list first.

@@ -13,6 +13,7 @@ import revision3_bench as bench
 DESIGN = "design.json"
 LATE_MODEL = "tb/models/lmu_sync_late.sv"
 BENCH = "tb/lmu_tb.sv"
+CHECK = "tb/config_busy_check.sv"
 TESTS = ["short_resets", "single_reset"]
 
 
@@ -79,7 +80,7 @@ def main():
     if LATE_MODEL not in files:
         print(f"FAIL late-sync: {DESIGN} lists no lmu_sync.sv")
         return 1
-    binary = bench.build(out, bench.MODELS + files + [BENCH], arguments.jobs)
+    binary = bench.build(out, bench.MODELS + files + [BENCH, CHECK], arguments.jobs)
     if binary is None:
         print("FAIL late-sync: the bench could not be built")
         return 1
