@@ -47,8 +47,8 @@ lmu_top,timed_endpoints,23986
 lmu_top,wire_length_um,434716
 lmu_top_r2,bench_lane_products_per_cycle,4
 lmu_top_r2,bench_result_latency_cycles,16
-lmu_top_r2,cell_area_um2,4380.4
-lmu_top_r2,changed_cells_pct,0.388023
+lmu_top_r2,cell_area_um2,4373.56
+lmu_top_r2,changed_cells_pct,0.235188
 lmu_top_r2,core_area_um2,129906
 lmu_top_r2,die_area_um2,131533
 lmu_top_r2,excepted_endpoints,160
