@@ -112,6 +112,21 @@ foreach box $boxes {
 }
 close $channel
 
+# A net that reaches a slice's pin or a port has pins above M4, which the
+# change's routing layers cannot reach, so it stays held
+proc routable {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The router's check, one box at a time, in database units
 set report_lines {}
 set keepouts {}
@@ -142,7 +157,9 @@ foreach box $boxes {
     set type [string trim [lindex [split [lindex $entries $i] :] 1]]
     set srcs [string trim [lindex $sources [expr {2 * $i + 1}]]]
     lassign [lrange $bboxes [expr {6 * $i + 1}] [expr {6 * $i + 5}]] x1 y1 x2 y2 layer
-    set names [lmap source $srcs {regsub {^net:} $source {}}]
+    # Split on spaces, not as a Tcl list, which would drop the escapes of
+    # bus bits that the database names keep
+    set names [lmap source [regexp -all -inline {\S+} $srcs] {regsub {^net:} $source {}}]
     set ours [lmap name $names {expr {$name in $changed ? $name : [continue]}}]
     if {$ours eq {}} {
       lappend report_lines "box $index: not a changed net's: $type on $layer at ($x1, $y1) - ($x2, $y2), $srcs"
@@ -151,9 +168,10 @@ foreach box $boxes {
     incr count
     lappend report_lines "box $index: $type on $layer at ($x1, $y1) - ($x2, $y2), $srcs"
     # A held net beside the marker is routed too in the next pass, where the
-    # router sees both nets' rules; supplies and clock tree nets stay held,
-    # and the marker then becomes a keep-out
-    set held [lmap name $names {expr {$name ni $changed && $name ni {VDD VSS} && ![string match clknet_* $name] ? $name : [continue]}}]
+    # router sees both nets' rules; supplies, clock tree nets and nets to a
+    # slice or a port stay held, and the marker then becomes a keep-out
+    set held [lmap name $names {expr {$name ni $changed && $name ni {VDD VSS} && ![string match clknet_* $name] &&
+                                      [routable $block $name] ? $name : [continue]}}]
     if {[llength $held]} {
       lappend freed {*}$held
       continue

@@ -38,8 +38,8 @@ if not entries or len(sources) != len(entries) or len(boxes) != len(entries):
 
 freed = []
 for source_line, (x1, y1, x2, y2, layer) in zip(sources, boxes):
+    # The report names nets as the database does, bus bits escaped
     names = [re.sub(r"^net:", "", name) for name in source_line.split()]
-    names = [name.replace("\\", "") for name in names]
     ours = [name for name in names if name in changed]
     if not ours:
         sys.exit(f"revision3_keepouts: a marker on {layer} names no routed net: {source_line.strip()}")

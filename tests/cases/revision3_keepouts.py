@@ -75,6 +75,11 @@ held = write("held.rpt", "violation type: Short\n\tsrcs: net:_00002_ net:revisio
              "\tbbox = (264.1540, 139.0860) - (264.1910, 139.1040) on Layer M2\n")
 expect("router: a held signal net is freed", [router, held, routed, definition, freed_file], "pass", [],
        ["_00002_"], freed_file)
+bus = write("bus.rpt", "violation type: Short\n\tsrcs: net:u_a.count\\[102\\] net:next_byte\\[0\\]\n"
+            "\tbbox = (264.1540, 139.0860) - (264.1910, 139.1040) on Layer M3\n")
+expect("router: a held bus bit is freed with its escapes",
+       [router, bus, write("bus_nets.txt", "next_byte\\[0\\]\n"), definition, freed_file], "pass", [],
+       ["u_a.count\\[102\\]"], freed_file)
 fixed = write("fixed.rpt", "violation type: Short\n\tsrcs: net:clknet_leaf_1 net:revision3_a\n"
               "\tbbox = (1.0000, 2.0000) - (1.0370, 2.0180) on Layer M2\n"
               "violation type: Short\n\tsrcs: net:revision3_held_0 net:_00001_\n"
