@@ -466,9 +466,10 @@ Findings from the layout of the mended RTL
 
 Revision 3's change made again on the layout of the mended RTL (run
 top-r3-4) found two cases that the earlier layout did not show, and the
-layout of the RTL of b0f744a found a third. Runs top-r3-6 and top-r3-9 and
-their sign-offs cover them (run record "Revision 3 top: metal-only
-functional change", sections "top-r3-6" and "top-r3-7 to top-r3-9").
+layouts of the RTL of b0f744a and 1ce9653 found one more each. Runs
+top-r3-6, top-r3-9 and top-r3-10 and their sign-offs cover them (run record
+"Revision 3 top: metal-only functional change", sections "top-r3-6",
+"top-r3-7 to top-r3-9" and "top-r3-10").
 
 .. list-table::
    :header-rows: 1
@@ -516,3 +517,16 @@ functional change", sections "top-r3-6" and "top-r3-7 to top-r3-9").
        NAND2.
      - Run top-r3-9: both ``result[0]`` paths +27.1 and +27.6 ps at the
        top's probe; ``lmu_top_r3`` sign-off.
+   * - L4
+     - On the layout of the RTL of 1ce9653 (top-16-r2), the router's check
+       found markers beside held nets with bus-bit names, whose escapes the
+       routing passes dropped, and one freed net reached a slice's pin
+       above M4. The route stage stopped in its second and then its third
+       pass.
+     - high (revision 3 could not be built)
+     - Names keep their escapes in both scripts that free held nets, and a
+       net to a slice's pin or a port stays held; its marker becomes a
+       keep-out.
+     - Run top-r3-10: route clean in 3 passes; the bus-bit case of
+       ``tests/cases/revision3_keepouts.py`` (CI step
+       ``revision3_keepouts``), which fails on the old script.

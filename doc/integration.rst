@@ -107,8 +107,8 @@ Pin map
 The die of ``lmu_top`` is 482.814 x 272.430 um. Its pins lie on the edges
 below, with x counted from the west edge and y from the south edge. The
 table was written by ``make pin-map`` (``scripts/pin_map.tcl``) on the
-final database of top-8, and the final databases of runs top-13, top-14 and
-top-15 gave the same table. Revisions 2 and 3 keep every pin.
+final database of top-8, and the final databases of runs top-13 to top-16
+gave the same table. Revisions 2 and 3 keep every pin.
 
 ==================  ======  ====  =====  ======  ========================
 port                dir     bits  edge   layers  span along the edge, um
@@ -269,9 +269,9 @@ Test
 
 ``scan_en`` selects scan shift for every scan flip-flop and opens every clock
 gate. The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, and chain
-``2s + i`` starts with chain ``i`` of slice ``s``. Chains are 2,056 or 2,057
-elements long: 2,054 to 2,057 flip-flops and up to two lockup latches
-(32,911 in all: 32,893 flip-flops, the 72 spare flip-flops among them, and
+``2s + i`` starts with chain ``i`` of slice ``s``. Every chain is 2,057
+elements long: 2,057 flip-flops, or 2,055 and two lockup latches
+(32,912 in all: 32,894 flip-flops, the 72 spare flip-flops among them, and
 18 lockup latches); the slice's part is 1,744 elements of
-chain 0 and 1,747 of chain 1. These are the figures of run top-15. The flow
+chain 0 and 1,747 of chain 1. These are the figures of run top-16. The flow
 lists each chain's order in ``build/lmu_top/reports/scan_chains.txt``.

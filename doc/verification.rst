@@ -398,7 +398,8 @@ models of the scan flip-flop, lockup latch and clock gate in
 phase it shifts a pseudo-random stream and a walking one through every chain
 at once and checks each ``scan_out`` after the chain's length, inverted when
 the chain has an odd count of flip-flops. Both slice chains and all 16 top
-chains pass (3,614 and 4,380 shift cycles). ``make scan-shift-bad`` swaps the
+chains pass (3,622 and 4,242 shift cycles on slice-13 and top-16, and 4,242
+on revision 3, top-r3-10). ``make scan-shift-bad`` swaps the
 scan input of one flip-flop in a copy of the slice netlist and passes only if
 that chain alone fails, which it does. The hand-written netlists in
 ``tests/cases/scan_shift_small*.v`` were used to write the script.
@@ -445,9 +446,9 @@ and the stages fail otherwise, but the deck still reads only its draw. On
 the slice of the present build (slice-13) more draws with ``--only drc
 --seed N`` passed too: seeds 11 and 12 (36 windows each). How many windows
 the draws share was not counted, so together they read at most 108 of the
-slice's 121. The tops of the present build (top-15, top-15-r2 and
-top-r3-9) were read only in their own sign-off's draw of 275 windows; the
-extra draws of seeds 11 and 13 passed on the tops of the earlier layout
+slice's 121. The tops of the present build (top-16, top-16-r2 and
+top-r3-10) were read only in their own sign-off's draw of 275 windows; the
+extra draws of seeds 11 and 13 passed on the tops of an earlier layout
 (top-14, top-14-r2, top-r3-6) and were not run again. The unit benches that were used while writing
 the RTL are not part of the repository.
 

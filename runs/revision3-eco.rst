@@ -593,9 +593,54 @@ top-r3-9 uses 17 spares, as before, and changes 36 nets; no net kept a wire
 above M4. Its route took 4 passes: pass 1 left one marker that freed a held
 net, pass 2's check freed another, pass 3 was clean for the router but the
 kit's deck found one new M1.S.6 marker beside the skew cluster, which became
-a V1 keep-out, and pass 4 was clean. The pictures
-``runs/pictures/lmu_top_r3_routed.png``, ``lmu_top_r3_output_stages.png``
-and ``lmu_top_r3_node0.png`` are from this run. The second shows the
-changed nets of both output stages, and the last node 0's spares.
+a V1 keep-out, and pass 4 was clean.
+
+top-r3-10: the layout of the RTL of 1ce9653
+-------------------------------------------
+
+Commit 1ce9653 adds one flip-flop to node 0 (the busy level's filter,
+specification "Configuration crossing"), so revisions 1 and 2 of the top
+were laid out again (top-16 and top-16-r2) and revision 3 made on top-16-r2
+with the flow as it was. The spare choice found the same clusters as on
+top-15-r2: 17 spares, 36 changed nets, 19 wires removed, none kept.
+
+The route stage stopped in its second pass. Pass 1's check found markers
+beside five held nets, two of them with bus-bit names
+(``u_north_finalizer.g_count\[0\].count\[102\]`` and
+``g_column\[1\].u_column_node.delay_data\[1\]\[2\]``).
+flow/revision3_check.tcl read the report's source list as a Tcl list, which
+dropped the escapes, and the next pass found no net of that name in the DEF
+(``revision3_route: changed nets not in the DEF``). With the escapes kept
+(commit 6c57c7b), pass 3 freed ``net10427``, which reaches pin
+``wgt_data[98]`` of ``u_slice_1`` above M4, and global routing on M2 to M4
+stopped (``GRT-0029 Pin u_slice_1/wgt_data[98] does not have geometries
+below the max routing layer``, then ``DRT-0626 Guide loading failed``). A
+net to a slice's pin or a port now stays held, like a clock or supply net,
+and its marker becomes a keep-out. flow/revision3_keepouts.py, which frees
+nets from the scratch router's own markers, stripped the escapes on purpose
+and would have failed the same way; it keeps them now, and
+tests/cases/revision3_keepouts.py has a bus-bit case that fails on the old
+script.
+
+With both changes the route took 3 passes. Pass 1 freed five held nets,
+pass 2's check found one marker on a changed net beside ``net10427``, which
+became an M3 keep-out, and pass 3 was clean for the router and the kit's
+deck.
+
+=====================  ======================  ===================
+endpoint, SS / FF      revision 2 (top-16-r2)  top-r3-10
+=====================  ======================  ===================
+north ``result[0]``/D  +104.6 / +44.9 ps       +31.5 / +54.1 ps
+north ``result[7]``/D  +110.5 / +29.0 ps       +615.5 / +57.4 ps
+south ``result[0]``/D  +101.0 / +43.1 ps       +44.9 / +38.9 ps
+south ``result[7]``/D  +101.2 / +44.4 ps       +638.8 / +47.1 ps
+node 0 byte bit 0/D    +1,953.1 / +79.8 ps     +1,917.9 / +51.5 ps
+node 0 byte bit 1/D    +1,903.1 / +86.8 ps     +1,866.9 / +56.8 ps
+=====================  ======================  ===================
+
+The pictures ``runs/pictures/lmu_top_r3_routed.png``,
+``lmu_top_r3_output_stages.png`` and ``lmu_top_r3_node0.png`` are from this
+run. The second shows the changed nets of both output stages, and the last
+node 0's spares.
 
 .. image:: pictures/lmu_top_r3_output_stages.png

@@ -409,12 +409,12 @@ confirm. The pass took 3,146 s at 8 threads beside other runs, the first
 
 .. image:: pictures/lmu_top_routed.png
 
-The routed top of top-15 (``make top``, flow/top_picture.tcl): placement
+The routed top of top-16 (``make top``, flow/top_picture.tcl): placement
 density in the spine, the slices by their abstracts.
 
 .. image:: pictures/top-clock-tree-routed.png
 
-The clock trees of top-8 (flow/top_clock_picture.tcl): clock nets only,
+The clock trees of top-16 (flow/top_clock_picture.tcl): clock nets only,
 the hand-built trunk, spine and tap buffers of ``clk`` highlighted in one
 colour and those of ``ring_clk`` in another, the tree builder's buffers and
 nets in the spine below them.
