@@ -236,3 +236,36 @@ model (the specification's argument does not rest on it), and is caught by
 ``tb/config_busy_check.sv``, which holds the level to its rule at every
 edge in the same build. In the CI step the checker reports all five
 mutants of its list first.
+
+The mend adds one flip-flop to node 0 and touches nothing in the slice, so
+slice-13 stayed as it was, and the top of every revision was laid out again
+from synthesis in the main build folder: top-16 (``make top``), top-16-r2
+(``make top-r2``) and revision 3 on top-16-r2 (``make top-r3``, run
+top-r3-10, which needed two mends of its routing passes, runs
+revision3-eco.rst, "top-r3-10"). Revision 2 changed 73 cells against 120 on
+top-15, so its row of runs/signoff.csv was written again (``signoff run
+signoff/lmu_top_r2.toml --only frozen,placement,bench,goals,record
+--record``). The other figures of the three tops lie within 2% of their rows
+(``--only`` runs of placement, frozen, slack, power and routing with
+``record``).
+
+==============================  =======================  =======================
+figure                          top-15 (RTL of b0f744a)  top-16 (RTL of 1ce9653)
+==============================  =======================  =======================
+top cells (spares included)     30,926                   31,039
+flip-flops in the scan chains   32,893                   32,894
+r1 flow setup SS / hold SS      +18.1 / +34.3 ps         +14.8 / +32.1 ps
+r1 sign-off setup SS / hold FF  +18.1 / +12.3 ps         +14.8 / +12.7 ps
+r2 changed cells                120 (0.39%)              73 (0.24%)
+r2 sign-off setup SS / hold FF  +15.1 / +9.6 ps          +13.4 / +12.7 ps
+r3 sign-off setup SS / hold FF  +15.1 / +9.6 ps          +15.1 / +12.7 ps
+r1 flat setup SS / hold FF      +16.0 / +12.3 ps         +14.8 / +12.7 ps
+r2 flat setup SS / hold FF      +7.1 / +9.6 ps           +1.6 / +10.4 ps
+insertion / skew (flat, SS)     410.0 / 48.4 ps          411.2 / 51.8 ps
+==============================  =======================  =======================
+
+Revision 2's flat setup margin, +1.6 ps, is again on a ``scan_in`` pin
+into a slice's chain (``scan_in[9]`` to ``u_slice_4``'s
+``g_lane[5].u_lane.contribution_slot[96]_reg/SI``), timed in ``func``
+against the input budget. Sign-off of each level passes it, since the top's
+sign-off times the slice by its Liberty view.

@@ -2,15 +2,38 @@ Release 1.2: ``make signoff`` from an empty build folder
 =========================================================
 
 Release 1.2 needs one ``make signoff`` (``scripts/signoff.sh``, 38 steps)
-that passes from an empty build folder. No such run has passed yet. Two
-runs are recorded here, the later first.
+that passes from an empty build folder. No such run has passed yet. The
+runs are recorded here, the latest first. Each ran in a fresh clone of the
+repository with ``build/`` a link to an empty folder and an environment of
+PATH, FLOW_HOME and PYTHON_EXE only.
+
+Run on 6c57c7b
+--------------
+
+``make signoff`` started on commit 6c57c7b (the RTL of 1ce9653, revision
+2's record row of 23337f1 and revision 3's routing fixes) at 08:03:58 UTC
+on 2026-12-26.
+
+Runs on 1ce9653 and 23337f1, stopped
+------------------------------------
+
+The run on 1ce9653 started at 07:03:17 and was stopped at 07:57:19 in the
+top's flow, after its first step had passed (``PASS slice_flow (3154 s)``),
+because ``--only`` sign-off
+runs of revision 2's top on the same commit in the main build folder showed
+that its ``record`` check would fail: revision 2 changed 73 cells (0.24%)
+against the 0.39% of its row (``fail changed_cells_pct: 0.23519, recorded
+as 0.38802 (within 0.00776)``). Commit 23337f1 wrote the row again. The run
+on 23337f1 started at 07:57:25 and was stopped at 07:57:49 in its first
+step, because ``make top-r3`` on the same commit in the main build folder had
+stopped in its route stage (``revision3_route: changed nets not in the
+DEF``, runs/revision3-eco.rst, "top-r3-10"). Commit 6c57c7b mends it.
 
 Run on b0f744a, stopped
 -----------------------
 
-``make signoff`` ran on commit b0f744a (node 0's present busy level) in a
-fresh clone with ``build/`` a link to an empty folder and an environment of
-PATH, FLOW_HOME and PYTHON_EXE only. It started at 00:43:10 UTC on
+``make signoff`` ran on commit b0f744a (node 0's busy level of that
+commit). It started at 00:43:10 UTC on
 2026-12-26 and was stopped at 02:43:48, during the top's routed ECO passes,
 because revision 3's top on the same commit had already been seen to miss
 setup. That top, made by ``make top-r3`` from the same slice and top in the

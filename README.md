@@ -14,7 +14,7 @@ underflow of a nonzero total returns the smallest code with its sign
 (0x01 or 0x81) instead of 0x00, and register 4 of ring node 0 reads the
 revision, 3.
 
-![Routed top with its eight slices (run top-15)](runs/pictures/lmu_top_routed.png)
+![Routed top with its eight slices (run top-16)](runs/pictures/lmu_top_routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers
 and ordering rules in [doc/interface.rst](doc/interface.rst), the notes for
@@ -24,95 +24,85 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-**Every level of the three revisions was laid out from the RTL of
-b0f744a, and each level of each revision passes sign-off (SIGNOFF PASS).
-The design is not yet signed off in the requirements' sense, which asks
-for one passing `make signoff` run from an empty build folder. No such run
-has passed: the one on b0f744a was stopped after its first 10 steps had
-passed, because revision 3's top on that commit missed setup by 12.6 ps,
-and the one before it, on f042647 with older RTL, failed 2 of its 38 steps
-(runs/release-1.2.rst).**
+**Every level of the three revisions was laid out from the RTL of 1ce9653
+and the flow of 6c57c7b. The design is signed off in the requirements'
+sense only after one passing `make signoff` run from an empty build folder.
+That run was started on 6c57c7b at 08:03 UTC on 2026-12-26 and had not
+ended when this was written (runs/release-1.2.rst).**
 
 After a core reset, `act_ready` stays low until the core holds the values
-that LENGTH and SCALE hold and node 0 has seen the core loaded and idle, so
-TAKEN already counts every take when `act_ready` rises and no take follows
-without a new write (doc/spec.rst, "Configuration crossing"). The RTL of
-b0f744a changes node 0's busy level for this, which touches only the top,
-so the slice (slice-13) stayed as it was and the top of every revision was
-laid out again: run top-15 (revision 1), top-15-r2 (revision 2, the timing
-ECO on top-15) and top-r3-9 (revision 3, the metal-only change on
-top-15-r2). The figures below come from that build in the main build
-folder, with the flow of fc04bd9 (revision 3's spare choice changed at
-b93d696). Each step ran by its own make target or `signoff run`
-(`--record` for the tops of revisions 2 and 3, whose figures moved).
+that LENGTH and SCALE hold and node 0 has found the configuration crossing
+at rest at two `ring_clk` edges in a row, so TAKEN already counts every take
+when `act_ready` rises and no take follows without a new write, whatever
+value each synchroniser flip-flop of the crossing resolves to (doc/spec.rst,
+"Configuration crossing"). The RTL of 1ce9653 adds the second edge, which
+touches only node 0 in the top, so the slice (slice-13) stayed as it was and
+the top of every revision was laid out again: run top-16 (revision 1),
+top-16-r2 (revision 2, the timing ECO on top-16) and top-r3-10 (revision 3,
+the metal-only change on top-16-r2). On this layout revision 3's routing
+passes dropped the escapes of bus-bit net names and freed a net to a
+slice's pin above M4; both were mended in 6c57c7b (runs/revision3-eco.rst,
+"top-r3-10"). The scripts of the revision 2 and revision 3 ECOs all ran on
+the new layout and none was set aside.
+
+The figures below come from the main build folder on 6c57c7b, from `--only`
+sign-off runs and the own scripts. Revision 2's changed cells moved from
+120 to 73, so its row in runs/signoff.csv was written again with
+`--record`; every other figure lies within 2% of its row.
 
 | level | check | result |
 |---|---|---|
-| `lmu_slice` (slice-13, unchanged) | `signoff run signoff/lmu_slice.toml` | **SIGNOFF PASS** (29 checks, record 17 of 17): setup +21.0 ps SS, hold +12.9 ps FF (an estimate, since its path ends on SRAM 0's write-data pin), 28.2 mW |
-| `lmu_slice_r2` | `signoff run signoff/lmu_slice_r2.toml` | **SIGNOFF PASS** (30 checks, record 18 of 18): setup +20.1 ps, hold +10.4 ps (between lane registers), 142 changes (0.46%) |
-| `lmu_top` (top-15) | `signoff run signoff/lmu_top.toml` | **SIGNOFF PASS** (30 checks, record 17 of 17 against the earlier rows): setup +18.1 ps SS, hold +12.3 ps FF, 247.7 mW, IR 1.16% / 1.27% |
-| `lmu_top_r2` (top-15-r2) | `signoff run signoff/lmu_top_r2.toml --record` | **SIGNOFF PASS** (30 checks): setup +15.1 ps SS, hold +9.6 ps FF, 120 resized (0.39%), 254.6 mW, IR 1.19% / 1.30% |
-| `lmu_top_r3` (top-r3-9) | `signoff run signoff/lmu_top_r3.toml --record` | **SIGNOFF PASS** (30 checks, frozen 18 of 18): setup +15.1 ps SS (the south finalizer's adder tree; the new bit 0 paths are not the worst), hold +9.6 ps FF, 254.6 mW, IR 1.19% / 1.30% |
-| both levels linked | `make flat-sta`, `flat-sta-r2`, `flat-sta-r3` | 10 of 10 checks for each revision: func setup at SS +16.0 ps (r1, `act_valid` to `wgt_ready`), +7.1 ps (r2 and r3, `scan_in[14]` into slice 7's chain), hold at FF +12.3 ps (r1) and +9.6 ps (r2, r3), insertion 410.0 ps, skew 48.4 ps (48.5 ps in r3) |
-| own scripts | scan shift, floorplan and measure (each with its bad input), mask list, windows DRC, hand-off | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass on all levels; revision 3 uses 17 of the top's 274 spares and changes M1 to M4 and V1 to V3 only, no base layer; the mask list's bad input rejected; the windows DRC (the kit's deck on the change's windows of both tops) finds no new marker (14,483 before, 14,479 after), its bad input (a planted M2 shape) rejected; hand-off of the three revisions written, hand-off SDC check 0 of 84 failed for each revision and both bad copies rejected |
-| function | CI (`make test`, 21 of 21 on fc04bd9), sign-off bench, coverage and mutants | bench 16 of 16 with `short_resets` (revision 3: 16 of 16); lines 100% and branches 99.5%; every drawn mutant killed, and the 8 listed mutants of node 0's busy level caught |
+| `lmu_slice` (slice-13, unchanged) | `signoff run signoff/lmu_slice.toml` | setup +21.0 ps SS, hold +12.9 ps FF (an estimate, since its path ends on SRAM 0's write-data pin), 28.2 mW |
+| `lmu_slice_r2` | `signoff run signoff/lmu_slice_r2.toml` | setup +20.1 ps, hold +10.4 ps (between lane registers), 142 changes (0.46%) |
+| `lmu_top` (top-16) | `--only placement,routing,slack,power,record` | setup +14.8 ps SS, hold +12.7 ps, 247.6 mW, record 9 of 9 |
+| `lmu_top_r2` (top-16-r2) | `--only frozen,placement,routing,slack,power,goals,record` | setup +13.4 ps SS, hold +12.7 ps, 73 resized (0.24%), 254.5 mW |
+| `lmu_top_r3` (top-r3-10) | `--only frozen,placement,routing,slack,power,record` | setup +15.1 ps SS, hold +12.7 ps, frozen 18 of 18, 254.5 mW, record 9 of 9 |
+| both levels linked | `make flat-sta`, `flat-sta-r2`, `flat-sta-r3` | 10 of 10 checks for each revision: func setup at SS +14.8 ps (r1, inside the north finalizer), +1.6 ps (r2) and +0.6 ps (r3), both on `scan_in[9]` into slice 4's chain; hold at FF +12.7 ps (r1) and +10.4 ps (r2, r3); insertion 411.2 ps, skew 51.8 ps |
+| own scripts | scan shift, floorplan, measure, pin map | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass; revision 3 uses 17 of the top's 274 spares; the pin map equals doc/integration.rst |
+| function | CI (`make test`, 22 of 22 on 507558a), coverage and mutants | sign-off bench on the top 16 of 16; every mutant of node 0's busy level that changes an output is caught, with synchronisers that may resolve late (`late_sync`) |
 
-One flow change came with this build. On the new layout, revision 3's
-spare choice sent the south finalizer's new bit 0 to a cluster 18 um away
-and back (-12.6 ps), so the gates of both bit 0 paths now take their
-spares first, and an OAI21 or AOI21 with one input tied low may stand in for
-a NAND2; both bit 0 paths then read +27 ps (runs/revision3-eco.rst,
-"top-r3-7 to top-r3-9"). The scripts of the revision 2 and revision 3 ECOs
-all ran on the new layout and none was set aside. Two of their branches
-found nothing to do this time: the top's third routed ECO pass had no pin
-over the slew limit to swap, and no changed net of revision 3 reached above
-M4, so none kept its wire. `make signoff` runs the own scripts in one lane
-again beside the top sign-offs, since three lanes beside them ran the
-machine out of memory here.
-
-Open: a passing `make signoff` from an empty build folder on the current
-commit, which would make release 1.2 (signoff/pending is empty). It takes
-about five hours here. The weightiest known weaknesses are that sign-off's
-DRC reads a draw of windows (275 of the top's 1,372), that every power and
-IR figure rests on the SRAM's typical view and on an assumed bump array,
-that the flat setup margin of revisions 2 and 3 is +7.1 ps on a `scan_in`
-path, and that node 0 does not guard against a synchroniser sample that
-resolves the core's bits differently on the edge of a reset
-(doc/verification.rst, "Not run"; doc/spec.rst, "Configuration crossing").
+Open: the passing `make signoff` from an empty build folder that would make
+release 1.2; until it ends, no level of this layout has a full sign-off
+run (DRC, LVS, IR and the rest run only in the release run). The weightiest
+known weaknesses are that flat setup of revisions 2 and 3 is +1.6 and
++0.6 ps on a `scan_in` path timed in `func`, that sign-off's DRC reads a
+draw of windows (275 of the top's 1,372), and that every power and IR
+figure rests on the SRAM's typical view and on an assumed bump array
+(doc/verification.rst, "Not run").
 
 Release 1.1 is commit 96bb562 ([doc/release_notes.rst](doc/release_notes.rst)).
-Its RTL has both configuration faults that the RTL of 44dfee8 and b0f744a
-mend.
+Its RTL has the configuration faults that the RTL of 44dfee8, b0f744a and
+1ce9653 mends.
 
 ## Targets
 
 Every figure below comes from the build described under "Status" (runs
-slice-13, top-15, top-15-r2 and top-r3-9; flow of fc04bd9), unless a row
+slice-13, top-16, top-16-r2 and top-r3-10; flow of 6c57c7b), unless a row
 names another run. Figures whose worst path starts or ends at an SRAM,
 and every power and IR figure, are estimates on the SRAM's typical view.
 
 | target (the specification's) | revision 1 | revision 2 | revision 3 | measured by |
 |---|---|---|---|---|
-| core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +21.0 ps, top +18.1 ps; flat +16.0 ps | slice +20.1 ps, top +15.1 ps; flat +7.1 ps (`scan_in[14]`) | top +15.1 ps (the new bit 0 paths +27.1 and +27.6 ps at the flow's probe); flat +7.1 ps; slice is revision 2's | sign-off slack, `scripts/flat_sta.tcl` |
-| hold 8 ps uncertainty, at SS and FF | slice +12.9 ps (estimate, ends at an SRAM pin), top +12.3 ps, flat +12.3 ps (FF) | slice +10.4 ps, top +9.6 ps, flat +9.6 ps (FF) | top +9.6 ps, flat +9.6 ps (FF) | sign-off slack, flat timing |
+| core clock 1.10 GHz (909 ps); 1.15 GHz by ECO (869.5 ps) | slice setup +21.0 ps, top +14.8 ps; flat +14.8 ps | slice +20.1 ps, top +13.4 ps; flat +1.6 ps (`scan_in[9]`) | top +15.1 ps (the new bit 0 paths +31.5 and +44.9 ps at the flow's probe); flat +0.6 ps (`scan_in[9]`); slice is revision 2's | sign-off slack, `scripts/flat_sta.tcl` |
+| hold 8 ps uncertainty, at SS and FF | slice +12.9 ps (estimate, ends at an SRAM pin), top +12.7 ps, flat +12.7 ps (FF) | slice +10.4 ps, top +12.7 ps, flat +10.4 ps (FF) | top +12.7 ps, flat +10.4 ps (FF) | sign-off slack, flat timing |
 | SS at 0.63 V, 100 C, 5% OCV; setup uncertainty 3% (27.3 ps) | every check at SS with these | same, 27.3 ps kept | same, 27.3 ps kept | sign-off corners |
-| ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,051.1 ps, hold +12.3 ps | same; flat shift hold +9.6 ps | same as revision 2 | sign-off slack, crossings; flat timing |
-| input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels; hand-off SDC check 0 of 84 failed | met; 0 of 84 failed | 0 of 84 failed | sign-off slack (port budgets), `make handoff-sdc-check` |
-| modes functional and scan shift; full scan, clock gating | 16 chains of 2,056 or 2,057, all pass shift; gates per lane, SRAM and finalizer | flavour swaps only, equivalent by sign-off; shift simulated on revision 1 | 16 chains pass shift on revision 3's netlist; no chain restitched | `scripts/scan_shift.sh`, sign-off structure |
+| ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,054.3 ps, hold +12.7 ps | same; flat shift hold +10.4 ps | same as revision 2 | sign-off slack, crossings; flat timing |
+| input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels by sign-off slack; hand-off SDC check in the release run | same | same | sign-off slack (port budgets), `make handoff-sdc-check` |
+| modes functional and scan shift; full scan, clock gating | 16 chains of 2,057, all pass shift; gates per lane, SRAM and finalizer | flavour swaps only, equivalent by sign-off; shift simulated on revision 1 | 16 chains pass shift on revision 3's netlist; no chain restitched | `scripts/scan_shift.sh`, sign-off structure |
 | outline: two rows of four slices around a spine | 482.814 x 272.430 um die | frozen | frozen (sign-off frozen: base layers, placement, pins, outline) | floorplan check |
 | slice utilization 52% | 51.8% at floorplan, 54.8% routed (spares included) | frozen | frozen | floorplan check |
 | channels at most 12 um | 12.0 um | frozen | frozen | floorplan check |
 | pins: activations and weights west, results east, clock and ring north middle | as specified (doc/integration.rst, "Pin map") | frozen | frozen | floorplan check, `scripts/pin_map.tcl` |
 | layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | new wires on M2 to M4 only; mask list M1 to M4, V1 to V3 (M1 as vias' enclosures) | sign-off routing, `make mask-list-r3` |
-| insertion at most 595 ps, skew at most 100 ps | 410.0 ps, 48.4 ps (flat, SS) | 410.0 ps, 48.4 ps | 410.0 ps, 48.5 ps | flat timing |
-| SLVT at most 25% per level | slice 2 cells (0.01%), top 56 (0.18%, the `scan_in` wires) | slice 144 (0.46%), top 176 (0.57%) | top 176 (0.57%), unchanged | sign-off, `scripts/measure.tcl` |
-| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.40% / 0.48%, top 1.16% / 1.27% (VDD / VSS; estimates on an assumed bump array) | slice 0.42% / 0.50%, top 1.19% / 1.30% (estimates) | top 1.19% / 1.30% (estimates) | sign-off ir |
+| insertion at most 595 ps, skew at most 100 ps | 411.2 ps, 51.8 ps (flat, SS) | 411.2 ps, 51.8 ps | 411.2 ps, 51.8 ps | flat timing |
+| SLVT at most 25% per level | slice 2 cells (0.01%), top 56 (0.18%, the `scan_in` wires) | slice 144 (0.46%), top 129 (0.42%) | top 129 (0.42%), unchanged | sign-off, `scripts/measure.tcl` |
+| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.40% / 0.48% (VDD / VSS; estimates on an assumed bump array); top in the release run | slice 0.42% / 0.50% (estimates); top in the release run | in the release run | sign-off ir |
 | at most 17 cycles from last activation to first result | 16 | 16 | 16 (directed and workload runs of the patched bench) | sign-off bench |
 | 4 products per lane per cycle | 4.0 (workload run) | 4.0 | 4.0 | sign-off bench |
-| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.39% (120 resized); equiv and frozen pass | no cell added, removed or resized; 17 spares connected; equiv 6 of 6 against the patched RTL; frozen 18 of 18 | sign-off frozen, equiv, goals |
-| about 230,000 placed cells | 279,710 (8 x 31,098 + 30,926), 1.22 times, spares included | unchanged | unchanged | `scripts/size_by_unit.tcl`, `scripts/measure.tcl` |
+| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.24% (73 resized); frozen passes, equiv in the release run | no cell added, removed or resized; 17 spares connected; frozen 18 of 18; equiv in the release run | sign-off frozen, equiv, goals |
+| about 230,000 placed cells | 279,823 (8 x 31,098 + 31,039), 1.22 times, spares included | unchanged | unchanged | `scripts/size_by_unit.tcl`, `scripts/measure.tcl` |
 | 32 SRAM macros | 24, 3 a slice | unchanged | unchanged | |
-| coverage (lines and branches) | top 100% / 99.5% (446 of 446, 188 of 189), slice 100% / 100% | same RTL | top 100% / 99.5% on the patched RTL | sign-off coverage |
+| coverage (lines and branches) | top 100% / 99.5% (448 of 448, 188 of 189), slice 100% / 100% | same RTL | top 100% / 99.5% (451 of 451, 190 of 191) on the patched RTL | sign-off coverage |
 | no unknown control output after reset | pass | same RTL | pass on the patched RTL | `scripts/xcheck.sh` |
 | spare cells for metal-only fixes | slice 288 (0.93%), top 274 (0.89%), 8 scan flip-flops each | untouched | top 17 used, 257 left | `scripts/measure.tcl` |
 
@@ -131,7 +121,7 @@ Nothing of the kit is copied here.
 
 ## Use
 
-    make test        # what CI runs (21 steps, 10 to 21 minutes here)
+    make test        # what CI runs (22 steps, about 17 minutes here)
     make slice       # slice to GDS and its abstract, into build/lmu_slice
     make top         # top to GDS on the slice's views, into build/lmu_top
     make slice-r2    # revision 2 of the slice: ECO rounds at 869.5 ps, into build/lmu_slice_r2
