@@ -5,12 +5,11 @@ The LMU is delivered as one hard block, ``lmu_top``, with its eight slices
 already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
 "LMU interface". Every figure here comes from the build of all three
-revisions on the RTL of b0f744a (runs top-15, top-15-r2 and top-r3-9, on
-slice-13). In that build every level of the three revisions passes
-sign-off. No ``make signoff`` run from an empty build folder has passed on
-this RTL (the one on b0f744a was stopped, see the run record "Release
-1.2"), so the block is not signed off as a release, and the last release,
-1.1, predates it. The figures that rest on estimates are marked so.
+revisions on the RTL of 1ce9653 (runs top-16, top-16-r2 and top-r3-10, on
+slice-13). The block is signed off as a release only once a ``make
+signoff`` run from an empty build folder passes on it (run record
+"Release 1.2"), and the last release, 1.1, predates this RTL. The figures
+that rest on estimates are marked so.
 
 Clocks and resets
 -----------------
@@ -31,10 +30,10 @@ activation buffer and the router on the tile's clock root. Inside a slice
 the tree takes 242.0 ps at SS to the latest sink, with 46.2 ps of skew
 (slice-13, alone in flat timing). At the top a trunk and a symmetric spine
 reach all eight slice ``clk`` pins, and the top's own registers are delayed
-to the slices' internal insertion. On the routed top (top-15, flat timing
-of both levels by ``scripts/flat_sta.tcl``) the insertion is 410.0 ps at
-SS, 315.7 ps at TT and 262.9 ps at FF, with a skew of 48.4 ps at SS over
-every flip-flop and SRAM; the slice ``clk`` pins lie within 2.0 ps of each
+to the slices' internal insertion. On the routed top (top-16, flat timing
+of both levels by ``scripts/flat_sta.tcl``) the insertion is 411.2 ps at
+SS, 316.7 ps at TT and 263.8 ps at FF, with a skew of 51.8 ps at SS over
+every flip-flop and SRAM; the slice ``clk`` pins lie within 4.6 ps of each
 other at SS. Revisions 2 and 3 keep both trees as they are.
 
 Bring-up

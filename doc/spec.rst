@@ -362,12 +362,19 @@ The level therefore falls only in one of two cases.
   makes no offer of its own accord.
 * The reset came at or after the first sample. The core can take after a
   reset only while it still sees a request, and it sees node 0's request at
-  most three ``clk`` cycles late. Node 0 has had no request for the two cycles
-  before the level falls and can raise none for two cycles after, and a reset
-  lasts at least two ``clk`` cycles, so the core comes out of the reset with no
-  request to take. Its ``cfg_loaded`` stays low, and it raises ``act_ready``
-  only after node 0 has offered, loaded and requested again and the level has
-  fallen once more.
+  most three ``clk`` cycles late. Node 0 has had no request for the two
+  ``ring_clk`` cycles before the level falls and can raise none for two
+  cycles after, and a reset lasts at least two ``clk`` cycles. If the reset
+  took effect more than one ``clk`` cycle after the first sample, the core
+  therefore comes out of it with no request to take. Its ``cfg_loaded``
+  stays low, and it raises ``act_ready`` only after node 0 has offered,
+  loaded and requested again and the level has fallen once more. If the
+  reset took effect within one ``clk`` cycle of the first sample, the core
+  may still take the request that node 0 has just ended and counted. It has
+  then finished that take, and no longer sees the request, before the
+  second sample, which shows it loaded, so node 0 never sees ``cfg_loaded``
+  low from that reset and makes no offer. Without that take the second
+  sample shows ``cfg_loaded`` low, and the level does not fall.
 
 So ``act_ready`` rises only after the last take, TAKEN already counts every
 take when it rises, and no take follows unless a new write is made. A write
