@@ -220,15 +220,15 @@ as the timer propagates it, and no latency is assumed.
 three corners at once, and the file names that one. Its header and
 ``sdc/reference_pins.txt`` give the pin and its offset from the mean at each
 corner, for the build that the folder was written from. Those of the
-build above (revision 1's hand-off of slice-13 and top-15):
+build above (revision 1's hand-off of slice-13 and top-16):
 
 =========  ==========  ==============================================  =============  =============  =============
 level      clock       reference pin                                   SS             TT             FF
 =========  ==========  ==============================================  =============  =============  =============
 lmu_slice  clk         ``g_lane[1].u_lane.product_low[1][6]_reg/CLK``  224.5, -0.35   163.3, +0.18   129.4, +0.30
 lmu_slice  ring_clk    ``u_sat_status.held_mask[3]_reg/CLK``           73.1, -0.02    51.8, -0.03    40.3, -0.04
-lmu_top    clk         ``column_write_data[176]_reg/CLK``              390.4, -0.03   295.8, +0.07   242.2, +0.04
-lmu_top    ring_clk    ``ring_link[66]_reg/CLK``                       279.2, +1.46   217.9, +0.89   183.4, +0.51
+lmu_top    clk         ``u_result_fifo.entries[36][1]_reg/CLK``        393.7, -0.03   298.1, +0.08   244.3, -0.07
+lmu_top    ring_clk    ``u_config_node.length[5]_reg/CLK``             275.2, +0.23   214.2, -0.04   179.9, -0.24
 =========  ==========  ==============================================  =============  =============  =============
 
 Each cell is the mean arrival, counted from the level's clock port, and the
@@ -240,7 +240,7 @@ offsets and by the difference of their early-to-late spreads.
 hand-off netlist, Liberty and parasitics, and holds each port's worst setup
 and hold slack to the project's own timing of the same database within
 2.5 ps. On revision 1 of the build above, 0 of its 84 checks failed, and
-the largest difference read 0.41 ps in the slice and 0.65 ps in the top.
+the largest difference read 0.41 ps in the slice and 0.42 ps in the top.
 Revisions 2 and 3 also failed none of their 84 checks each.
 
 At the tile, the budgets assume that the activation buffer and the router
