@@ -58,7 +58,7 @@ sign-off runs and the own scripts. Revision 2's changed cells moved from
 | `lmu_top_r2` (top-16-r2) | `--only frozen,placement,routing,slack,power,goals,record` | setup +13.4 ps SS, hold +12.7 ps, 73 resized (0.24%), 254.5 mW |
 | `lmu_top_r3` (top-r3-10) | `--only frozen,placement,routing,slack,power,record` | setup +15.1 ps SS, hold +12.7 ps, frozen 18 of 18, 254.5 mW, record 9 of 9 |
 | both levels linked | `make flat-sta`, `flat-sta-r2`, `flat-sta-r3` | 10 of 10 checks for each revision: func setup at SS +14.8 ps (r1, inside the north finalizer), +1.6 ps (r2) and +0.6 ps (r3), both on `scan_in[9]` into slice 4's chain; hold at FF +12.7 ps (r1) and +10.4 ps (r2, r3); insertion 411.2 ps, skew 51.8 ps |
-| own scripts | scan shift, floorplan, measure, pin map | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass; revision 3 uses 17 of the top's 274 spares; the pin map equals doc/integration.rst |
+| own scripts | scan shift, floorplan, measure, pin map, mask list, windows DRC, hand-off | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass on all levels; revision 3 uses 17 of the top's 274 spares and changes M1 to M4 and V1 to V3 only, no base layer; the windows DRC (the kit's deck on the change's windows of both tops) finds no new marker (20,421 before, 20,419 after); hand-off of the three revisions written, hand-off SDC check 0 of 84 failed for each revision; the pin map equals doc/integration.rst |
 | function | CI (`make test`, 22 of 22 on 507558a), coverage and mutants | sign-off bench on the top 16 of 16; every mutant of node 0's busy level that changes an output is caught, with synchronisers that may resolve late (`late_sync`) |
 
 Open: the passing `make signoff` from an empty build folder that would make
@@ -87,7 +87,7 @@ and every power and IR figure, are estimates on the SRAM's typical view.
 | hold 8 ps uncertainty, at SS and FF | slice +12.9 ps (estimate, ends at an SRAM pin), top +12.7 ps, flat +12.7 ps (FF) | slice +10.4 ps, top +12.7 ps, flat +10.4 ps (FF) | top +12.7 ps, flat +10.4 ps (FF) | sign-off slack, flat timing |
 | SS at 0.63 V, 100 C, 5% OCV; setup uncertainty 3% (27.3 ps) | every check at SS with these | same, 27.3 ps kept | same, 27.3 ps kept | sign-off corners |
 | ring clock 200 MHz, scan shift 100 MHz, asynchronous | timed in `func` and `shift` at SS and FF; flat shift setup +4,054.3 ps, hold +12.7 ps | same; flat shift hold +10.4 ps | same as revision 2 | sign-off slack, crossings; flat timing |
-| input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels by sign-off slack; hand-off SDC check in the release run | same | same | sign-off slack (port budgets), `make handoff-sdc-check` |
+| input budgets: activations 40%, weights 45%; outputs: results 50%; ring 50% | met at both levels; hand-off SDC check 0 of 84 failed | met; 0 of 84 failed | 0 of 84 failed | sign-off slack (port budgets), `make handoff-sdc-check` |
 | modes functional and scan shift; full scan, clock gating | 16 chains of 2,057, all pass shift; gates per lane, SRAM and finalizer | flavour swaps only, equivalent by sign-off; shift simulated on revision 1 | 16 chains pass shift on revision 3's netlist; no chain restitched | `scripts/scan_shift.sh`, sign-off structure |
 | outline: two rows of four slices around a spine | 482.814 x 272.430 um die | frozen | frozen (sign-off frozen: base layers, placement, pins, outline) | floorplan check |
 | slice utilization 52% | 51.8% at floorplan, 54.8% routed (spares included) | frozen | frozen | floorplan check |
