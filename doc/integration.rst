@@ -6,10 +6,9 @@ already placed inside it. This note is for the team that places the block in
 the accelerator tile and drives it. The ports and their timing rules are in
 "LMU interface". Every figure here comes from the build of all three
 revisions on the RTL of 1ce9653 (runs top-16, top-16-r2 and top-r3-10, on
-slice-13). The block is signed off as a release only once a ``make
-signoff`` run from an empty build folder passes on it (run record
-"Release 1.2"), and the last release, 1.1, predates this RTL. The figures
-that rest on estimates are marked so.
+slice-13). This build is release 1.2 (commit 6c57c7b), whose ``make
+signoff`` run from an empty build folder passed (run record "Release
+1.2"). The figures that rest on estimates are marked so.
 
 Clocks and resets
 -----------------
@@ -158,8 +157,8 @@ figure                   first revision        second revision
 =======================  ====================  ====================
 slice power, workload    28.2 mW (slice-13)    29.0 mW (slice-13-r2)
 slice static drop        0.48% (slice-13)      0.50% (slice-13-r2)
-top power, workload      247.7 mW (top-14)     254.6 mW (top-14-r2)
-top static drop          1.26% (top-14)        1.30% (top-14-r2)
+top power, workload      247.6 mW (top-16)     254.5 mW (top-16-r2)
+top static drop          1.26% (top-16)        1.30% (top-16-r2)
 =======================  ====================  ====================
 
 Every power and drop figure is an estimate, since the SRAM has a typical

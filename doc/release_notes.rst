@@ -6,30 +6,60 @@ commit, not by tag: a clone of main does not carry the tags of the working
 repository, so a tag name would point at nothing there. The run records
 named below hold the tools' own lines.
 
-Release 1.2 (not yet released)
-------------------------------
+Release 1.2
+-----------
 
-Release 1.2 mends the configuration after a core reset in every revision.
-``act_ready`` now stays low until the core holds the values that LENGTH
-and SCALE hold, so a write made during the reset is used by the first dot
-product, and until node 0 has seen the core loaded and idle, so TAKEN
-already counts every take when ``act_ready`` rises (doc/interface.rst,
-"Resets"; RTL of 44dfee8 and b0f744a, the two changes after the RTL
-freeze). Every revision's top is laid out again from it. It also adds
-revision 3, a metal-only functional change on revision 2's top with the
-spare cells: an underflow of a nonzero total returns ``{s, 1}`` (0x01 or
-0x81) instead of 0x00, and register 4 of ring node 0 is REVISION and reads
-3 (doc/spec.rst, "Revisions"). The RTL, model and testbench changes of
-revision 3 are patches under ``eco/revision3/``, applied to copies in the
-build folder.
+**Commit** 6c57c7b on main, 2026-12-26. It mends the configuration after a
+core reset in every revision and adds revision 3.
 
-It has no commit yet. On the build of runs top-15, top-15-r2 and top-r3-9
-(flow of fc04bd9, on slice-13), every level of the three revisions passes
-sign-off, and the project's own checks of the three revisions pass. The
-release needs one ``make signoff`` run from an empty build folder that
-passes. The run on b0f744a was stopped after 10 passing steps, since
-revision 3's top on that commit missed setup, and the one on f042647
-failed two of its 38 steps (runs/release-1.2.rst).
+- ``act_ready`` stays low after a core reset until the core holds the
+  values that LENGTH and SCALE hold, so a write made during the reset is
+  used by the first dot product, and until node 0 has found the
+  configuration crossing at rest at two ``ring_clk`` edges in a row, so
+  TAKEN already counts every take when ``act_ready`` rises and no take
+  follows without a new write, whatever value each synchroniser flip-flop
+  of the crossing resolves to (doc/interface.rst, "Resets"; RTL of 44dfee8,
+  b0f744a and 1ce9653, the three changes after the RTL freeze). Every
+  revision's top is laid out again from it.
+- Revision 3, a metal-only functional change on revision 2's top with the
+  spare cells: an underflow of a nonzero total returns ``{s, 1}`` (0x01 or
+  0x81) instead of 0x00, and register 4 of ring node 0 is REVISION and
+  reads 3 (doc/spec.rst, "Revisions"). The RTL, model and testbench changes
+  of revision 3 are patches under ``eco/revision3/``, applied to copies in
+  the build folder.
+- The testbench has a build with synchronisers that may resolve a change
+  one edge late and a checker of node 0's busy level (CI step
+  ``late_sync``).
+
+**Verdicts** (``make signoff`` on 6c57c7b; runs slice-13, top-16,
+top-16-r2 and top-r3-10):
+
+==============  ==================  ===============  ===============  ================================
+configuration   verdict             setup, SS        hold, FF         notes
+==============  ==================  ===============  ===============  ================================
+lmu_slice       SIGNOFF PASS (28)   +21.0 ps         +12.9 ps         28.2 mW, IR 0.48%
+lmu_slice_r2    SIGNOFF PASS (29)   +20.1 ps         +10.4 ps         142 changes (0.46%)
+lmu_top         SIGNOFF PASS (29)   +14.8 ps         +12.7 ps         247.6 mW, IR 1.26%
+lmu_top_r2      SIGNOFF PASS (30)   +13.4 ps         +12.7 ps         73 swaps (0.24%), 254.5 mW
+lmu_top_r3      SIGNOFF PASS (30)   +15.1 ps         +12.7 ps         17 spares, frozen 18 of 18
+==============  ==================  ===============  ===============  ================================
+
+Flat timing of both levels linked passed all 10 checks for each revision:
+func setup +14.8, +1.6 and +0.6 ps at SS, hold +12.7 and +10.4 ps at FF,
+insertion 411.2 ps and skew 51.8 ps at SS. The hand-off SDC check failed 0
+of 84 checks for each revision. Revision 3 changes M1 to M4 and V1 to V3
+only, and the kit's deck finds no new marker in the change's windows.
+
+**The run.** ``make signoff`` in a fresh clone of 6c57c7b with an empty
+build folder, 08:03 to 12:17 UTC on 2026-12-26 (253 minutes), 38 of 38
+steps passed, ``record`` passing in all five sign-offs
+(runs/release-1.2.rst).
+
+**Open at release.** Nothing in signoff/pending. Known weaknesses: flat
+setup of revisions 2 and 3 is +1.6 and +0.6 ps on ``scan_in[9]`` into
+slice 4's chain, timed in ``func``; sign-off's DRC reads a draw of windows
+(275 of the top's 1,372); power and IR rest on the SRAM's typical view and
+on an assumed bump array.
 
 Release 1.1
 -----------

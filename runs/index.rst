@@ -793,8 +793,8 @@ specification's) and, after the slash, the placed or routed one.
 
    * - top-16
      - lmu_top from the RTL of 1ce9653 (node 0's busy level with its
-       two-edge filter) on slice-13; sign-off in the release run only;
-       flat timing 10 of 10
+       two-edge filter) on slice-13; SIGNOFF PASS (29 checks) in the
+       release run on 6c57c7b; flat timing 10 of 10
      - GDS
      - +14.8
      - 0
@@ -806,8 +806,8 @@ specification's) and, after the slash, the placed or routed one.
      - not measured
      - core-reset-configuration.rst, release-1.2.rst
    * - top-16-r2
-     - revision 2 on top-16 at 869.5 ps (73 swaps, 0.24%); sign-off in
-       the release run only; flat timing 10 of 10, setup +1.6 ps
+     - revision 2 on top-16 at 869.5 ps (73 swaps, 0.24%); SIGNOFF PASS
+       (30 checks) in the release run; flat timing 10 of 10, setup +1.6 ps
        (``scan_in[9]`` into slice 4's chain)
      - GDS
      - +13.4 (869.5 ps)
@@ -822,8 +822,8 @@ specification's) and, after the slash, the placed or routed one.
    * - top-r3-10
      - revision 3 on top-16-r2 (flow of 6c57c7b): the same 17 spares,
        route clean in 3 passes after the bus-bit and slice-pin fixes;
-       sign-off in the release run only; flat timing 10 of 10, setup
-       +0.6 ps
+       SIGNOFF PASS (30 checks) in the release run; flat timing 10 of
+       10, setup +0.6 ps
      - GDS
      - +15.1 (869.5 ps)
      - 0

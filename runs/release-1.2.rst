@@ -2,17 +2,103 @@ Release 1.2: ``make signoff`` from an empty build folder
 =========================================================
 
 Release 1.2 needs one ``make signoff`` (``scripts/signoff.sh``, 38 steps)
-that passes from an empty build folder. No such run has passed yet. The
-runs are recorded here, the latest first. Each ran in a fresh clone of the
+that passes from an empty build folder. The run on 6c57c7b passed all 38
+steps, so commit 6c57c7b is release 1.2. The runs are recorded here, the
+latest first. Each ran in a fresh clone of the
 repository with ``build/`` a link to an empty folder and an environment of
 PATH, FLOW_HOME and PYTHON_EXE only.
 
 Run on 6c57c7b
 --------------
 
-``make signoff`` started on commit 6c57c7b (the RTL of 1ce9653, revision
-2's record row of 23337f1 and revision 3's routing fixes) at 08:03:58 UTC
-on 2026-12-26.
+``make signoff`` ran on commit 6c57c7b (the RTL of 1ce9653, revision 2's
+record row of 23337f1 and revision 3's routing fixes) from 08:03:58 UTC on
+2026-12-26 to 12:17:00 UTC (253 minutes). All 38 steps passed, and the
+target ended with exit status 0.
+
+.. code-block:: text
+
+   PASS slice_flow (3057 s)
+   PASS slice_r2_flow (440 s)
+   PASS slice_signoff (767 s)
+   PASS slice_r2_signoff (717 s)
+   PASS top_flow (4509 s)
+   PASS top_signoff (3583 s)
+   PASS top_r2_flow (237 s)
+   PASS top_r2_signoff (3590 s)
+   PASS xcheck (17 s)
+   PASS xcheck_bad (14 s)
+   PASS scan_shift (129 s)
+   PASS scan_shift_bad (29 s)
+   PASS floorplan (25 s)
+   PASS floorplan_bad (13 s)
+   PASS measure (57 s)
+   PASS measure_bad (14 s)
+   PASS flat_timing (783 s)
+   PASS flat_timing_bad (214 s)
+   PASS flat_timing_r2 (646 s)
+   PASS top_r3_flow (537 s)
+   PASS top_r3_signoff (3631 s)
+   PASS revision3_cross_check (218 s)
+   PASS revision3_cross_check_bad (201 s)
+   PASS revision3_mutants (235 s)
+   PASS revision3_mutants_bad (234 s)
+   PASS revision3_xcheck (20 s)
+   PASS revision3_xcheck_bad (15 s)
+   PASS flat_timing_r3 (624 s)
+   PASS scan_shift_r3 (98 s)
+   PASS floorplan_r3 (35 s)
+   PASS measure_r3 (39 s)
+   PASS mask_list_r3 (149 s)
+   PASS mask_list_bad (469 s)
+   PASS drc_windows_r3 (539 s)
+   PASS drc_windows_bad (565 s)
+   PASS handoff (763 s)
+   PASS handoff_sdc (1446 s)
+   PASS handoff_sdc_bad (174 s)
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS lmu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lmu_slice_r2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lmu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=247.6 period_ns=0.909 setup_slack_ns=0.014839 hold_slack_ns=0.012662 ...
+   SIGNOFF PASS lmu_top_r2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lmu_top_r3: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=254.52 period_ns=0.8695 setup_slack_ns=0.015111 hold_slack_ns=0.012662 ...
+
+The three tops' sign-offs took 3,583, 3,590 and 3,631 s side by side, five
+threads each. IR drop read 1.16% / 1.26% (VDD / VSS) on revision 1 and
+1.19% / 1.30% on revisions 2 and 3, each within the top's 2%.
+
+Repetition of the builds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final databases of the three tops (``final.odb``, and revision 3's
+``final.def``) equal those of the main build folder byte for byte, where
+the same commit's flow had built them first (runs top-16, top-16-r2 and
+top-r3-10); the GDS files differ only in the time stamps that the writer
+puts in them. Revision 3's route stage again ended ``pass 3 clean``.
+
+Own checks
+~~~~~~~~~~
+
+Flat timing passed its ten checks for each revision (func setup at SS
++14.8, +1.6 and +0.6 ps) and rejected its bad input. Scan shift passed 16
+of 16 chains on revisions 1 and 3, and the floorplan and measure checks
+passed; each rejected its bad input. The mask list read M1 to M4 and V1 to
+V3 only and rejected the copy with one cell moved. The windows DRC found no
+new marker and rejected the planted M2 shape. ``make handoff`` wrote the
+three revisions, and the hand-off SDC check failed 0 of 84 checks for each
+and rejected both bad copies.
 
 Runs on 1ce9653 and 23337f1, stopped
 ------------------------------------

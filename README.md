@@ -24,11 +24,11 @@ plan in [doc/design_review.rst](doc/design_review.rst), and the runs in
 
 ## Status
 
-**Every level of the three revisions was laid out from the RTL of 1ce9653
-and the flow of 6c57c7b. The design is signed off in the requirements'
-sense only after one passing `make signoff` run from an empty build folder.
-That run was started on 6c57c7b at 08:03 UTC on 2026-12-26 and had not
-ended when this was written (runs/release-1.2.rst).**
+**Release 1.2 is commit 6c57c7b: `make signoff` from an empty build folder
+passed all 38 of its steps on it (runs/release-1.2.rst), so every level of
+the three revisions is signed off in the requirements' sense.** The commits
+after it change only run records and documents, which no build step or
+sign-off check reads.
 
 After a core reset, `act_ready` stays low until the core holds the values
 that LENGTH and SCALE hold and node 0 has found the configuration crossing
@@ -45,29 +45,29 @@ slice's pin above M4; both were mended in 6c57c7b (runs/revision3-eco.rst,
 "top-r3-10"). The scripts of the revision 2 and revision 3 ECOs all ran on
 the new layout and none was set aside.
 
-The figures below come from the main build folder on 6c57c7b, from `--only`
-sign-off runs and the own scripts. Revision 2's changed cells moved from
-120 to 73, so its row in runs/signoff.csv was written again with
-`--record`; every other figure lies within 2% of its row.
+The figures below are the release run's. Its databases equal those of the
+main build folder byte for byte, where the own scripts ran first.
+Revision 2's changed cells moved from 120 to 73, so its row in
+runs/signoff.csv was written again with `--record` before the run
+(23337f1).
 
 | level | check | result |
 |---|---|---|
-| `lmu_slice` (slice-13, unchanged) | `signoff run signoff/lmu_slice.toml` | setup +21.0 ps SS, hold +12.9 ps FF (an estimate, since its path ends on SRAM 0's write-data pin), 28.2 mW |
-| `lmu_slice_r2` | `signoff run signoff/lmu_slice_r2.toml` | setup +20.1 ps, hold +10.4 ps (between lane registers), 142 changes (0.46%) |
-| `lmu_top` (top-16) | `--only placement,routing,slack,power,record` | setup +14.8 ps SS, hold +12.7 ps, 247.6 mW, record 9 of 9 |
-| `lmu_top_r2` (top-16-r2) | `--only frozen,placement,routing,slack,power,goals,record` | setup +13.4 ps SS, hold +12.7 ps, 73 resized (0.24%), 254.5 mW |
-| `lmu_top_r3` (top-r3-10) | `--only frozen,placement,routing,slack,power,record` | setup +15.1 ps SS, hold +12.7 ps, frozen 18 of 18, 254.5 mW, record 9 of 9 |
-| both levels linked | `make flat-sta`, `flat-sta-r2`, `flat-sta-r3` | 10 of 10 checks for each revision: func setup at SS +14.8 ps (r1, inside the north finalizer), +1.6 ps (r2) and +0.6 ps (r3), both on `scan_in[9]` into slice 4's chain; hold at FF +12.7 ps (r1) and +10.4 ps (r2, r3); insertion 411.2 ps, skew 51.8 ps |
-| own scripts | scan shift, floorplan, measure, pin map, mask list, windows DRC, hand-off | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass on all levels; revision 3 uses 17 of the top's 274 spares and changes M1 to M4 and V1 to V3 only, no base layer; the windows DRC (the kit's deck on the change's windows of both tops) finds no new marker (20,421 before, 20,419 after); hand-off of the three revisions written, hand-off SDC check 0 of 84 failed for each revision; the pin map equals doc/integration.rst |
-| function | CI (`make test`, 22 of 22 on 507558a), coverage and mutants | sign-off bench on the top 16 of 16; every mutant of node 0's busy level that changes an output is caught, with synchronisers that may resolve late (`late_sync`) |
+| `lmu_slice` (slice-13, unchanged) | `signoff run signoff/lmu_slice.toml` | **SIGNOFF PASS** (28 checks, record 17 of 17): setup +21.0 ps SS, hold +12.9 ps FF (an estimate, since its path ends on SRAM 0's write-data pin), 28.2 mW, IR 0.40% / 0.48% |
+| `lmu_slice_r2` | `signoff run signoff/lmu_slice_r2.toml` | **SIGNOFF PASS** (29 checks, record 18 of 18): setup +20.1 ps, hold +10.4 ps (between lane registers), 142 changes (0.46%) |
+| `lmu_top` (top-16) | `signoff run signoff/lmu_top.toml` | **SIGNOFF PASS** (29 checks, record 17 of 17): setup +14.8 ps SS (the north finalizer's adder tree), hold +12.7 ps FF, 247.6 mW, IR 1.16% / 1.26% |
+| `lmu_top_r2` (top-16-r2) | `signoff run signoff/lmu_top_r2.toml` | **SIGNOFF PASS** (30 checks, record 18 of 18): setup +13.4 ps SS (`act_valid` to `act_ready`), hold +12.7 ps FF, 73 resized (0.24%), 254.5 mW, IR 1.19% / 1.30% |
+| `lmu_top_r3` (top-r3-10) | `signoff run signoff/lmu_top_r3.toml` | **SIGNOFF PASS** (30 checks, record 17 of 17, frozen 18 of 18, equiv 6 of 6): setup +15.1 ps SS (the north finalizer's adder tree; the new bit 0 paths are not the worst), hold +12.7 ps FF, 254.5 mW, IR 1.19% / 1.30% |
+| both levels linked | `make flat-sta`, `flat-sta-r2`, `flat-sta-r3` | 10 of 10 checks for each revision: func setup at SS +14.8 ps (r1, the north finalizer), +1.6 ps (r2) and +0.6 ps (r3), both on `scan_in[9]` into slice 4's chain; hold at FF +12.7 ps (r1) and +10.4 ps (r2, r3); insertion 411.2 ps, skew 51.8 ps |
+| own scripts | scan shift, floorplan and measure (each with its bad input), mask list, windows DRC, hand-off | 16 of 16 chains on revisions 1 and 3; floorplan, scan and spare counts pass on all levels; revision 3 uses 17 of the top's 274 spares and changes M1 to M4 and V1 to V3 only, no base layer; the mask list's bad input rejected; the windows DRC (the kit's deck on the change's windows of both tops) finds no new marker (20,421 before, 20,419 after), its bad input rejected; hand-off of the three revisions written, hand-off SDC check 0 of 84 failed for each revision and both bad copies rejected |
+| function | CI (`make test`, 22 of 22 on 507558a), sign-off bench, coverage and mutants | bench 16 of 16 on each top (revision 3: 16 of 16); lines 100% and branches 99.5%; every drawn mutant killed; with synchronisers that may resolve late, 120 of 120 runs pass and every mutant of node 0's busy level that changes an output is caught (`late_sync`) |
 
-Open: the passing `make signoff` from an empty build folder that would make
-release 1.2; until it ends, no level of this layout has a full sign-off
-run (DRC, LVS, IR and the rest run only in the release run). The weightiest
-known weaknesses are that flat setup of revisions 2 and 3 is +1.6 and
-+0.6 ps on a `scan_in` path timed in `func`, that sign-off's DRC reads a
-draw of windows (275 of the top's 1,372), and that every power and IR
-figure rests on the SRAM's typical view and on an assumed bump array
+Open: nothing (signoff/pending is empty). The weightiest known weaknesses
+are that flat setup of revisions 2 and 3 is +1.6 and +0.6 ps on a
+`scan_in` path timed in `func`, which sign-off of each level, reading the
+slice by its Liberty view, does not see; that sign-off's DRC reads a draw of
+windows (275 of the top's 1,372); and that every power and IR figure rests
+on the SRAM's typical view and on an assumed bump array
 (doc/verification.rst, "Not run").
 
 Release 1.1 is commit 96bb562 ([doc/release_notes.rst](doc/release_notes.rst)).
@@ -96,10 +96,10 @@ and every power and IR figure, are estimates on the SRAM's typical view.
 | layers: slices M1 to M6, top to M7, M8 and M9 for power | as specified | frozen | new wires on M2 to M4 only; mask list M1 to M4, V1 to V3 (M1 as vias' enclosures) | sign-off routing, `make mask-list-r3` |
 | insertion at most 595 ps, skew at most 100 ps | 411.2 ps, 51.8 ps (flat, SS) | 411.2 ps, 51.8 ps | 411.2 ps, 51.8 ps | flat timing |
 | SLVT at most 25% per level | slice 2 cells (0.01%), top 56 (0.18%, the `scan_in` wires) | slice 144 (0.46%), top 129 (0.42%) | top 129 (0.42%), unchanged | sign-off, `scripts/measure.tcl` |
-| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.40% / 0.48% (VDD / VSS; estimates on an assumed bump array); top in the release run | slice 0.42% / 0.50% (estimates); top in the release run | in the release run | sign-off ir |
+| static IR drop 3% per rail (1% slice, 2% top), 3.5 mW per SRAM | slice 0.40% / 0.48%, top 1.16% / 1.26% (VDD / VSS; estimates on an assumed bump array) | slice 0.42% / 0.50%, top 1.19% / 1.30% (estimates) | top 1.19% / 1.30% (estimates) | sign-off ir |
 | at most 17 cycles from last activation to first result | 16 | 16 | 16 (directed and workload runs of the patched bench) | sign-off bench |
 | 4 products per lane per cycle | 4.0 (workload run) | 4.0 | 4.0 | sign-off bench |
-| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.24% (73 resized); frozen passes, equiv in the release run | no cell added, removed or resized; 17 spares connected; frozen 18 of 18; equiv in the release run | sign-off frozen, equiv, goals |
+| ECO: at most 4% of instances changed, equivalent to the frozen netlist | | slice 0.46%, top 0.24% (73 resized); equiv and frozen pass | no cell added, removed or resized; 17 spares connected; equiv 6 of 6 against the patched RTL; frozen 18 of 18 | sign-off frozen, equiv, goals |
 | about 230,000 placed cells | 279,823 (8 x 31,098 + 31,039), 1.22 times, spares included | unchanged | unchanged | `scripts/size_by_unit.tcl`, `scripts/measure.tcl` |
 | 32 SRAM macros | 24, 3 a slice | unchanged | unchanged | |
 | coverage (lines and branches) | top 100% / 99.5% (448 of 448, 188 of 189), slice 100% / 100% | same RTL | top 100% / 99.5% (451 of 451, 190 of 191) on the patched RTL | sign-off coverage |
